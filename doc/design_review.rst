@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show. The plan was then fixed, and the specification carries each fix. A second review of the plan followed. Each of its five cases held for the plan as first written, the fifth when the chip times its registers from its clock root. The architecture changes made after the reviews are listed in the same form at the end.
+
+The reviewers checked and found sound the head-table forwarding across three updates in flight, the history port A bandwidth, window distances of 1,021 to 1,023, staging arbitration, the Gray-coded step across a core reset, credits across the block's own reset, pin counts per edge, port budgets for both revisions, reads from the history copies and banks, hold on SRAM outputs, IR drop with TopMetal1 feeds and the three-way bucket format.
+
+Runs named below are runs of the top-level bench, unless they are flow runs or checks.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A way holding the current window address, from a bucket last hit exactly 1,024 bytes back or an all-ones bucket after reset, gives distance 0. It passes the window check, the copy reads the byte being encoded, and the decoder outputs wrong bytes.
+     - Serious
+     - A candidate is used only when ``1 <= d <= min(q, 1020)``.
+     - window run, resets run
+   * - R2
+     - A flushed record's last beat is followed by one beat of the next record and a 100-cycle host gap. A pipeline that freezes on host gaps holds the flushed tail until about cycle 115.
+     - Serious
+     - Host gaps never freeze the pipeline. A byte waits ahead of the hash stage only for its lookahead or its record's end, and bubbles flow on with valid bits.
+     - latency run, and the workload run's ``flush_latency_max_cycles``
+   * - R3
+     - A flushed record fills the last word of segment 0. Its own last word then lands in segment 1 behind a 32-word index trailer and leaves near cycle 56.
+     - Serious
+     - A pending trailer never delays data words. The index words of segment N may follow the first data words of segment N+1, told apart as in S2.
+     - latency run
+   * - R4
+     - 300 one-byte or 16-byte records overflow the 256-entry index while the segment holds far less than 8 KB. Entry 257 is lost or overwrites entry 0.
+     - Serious
+     - A segment closes at its 1,024th word, its 256th entry or a flushed record's last word. Datasets may be short.
+     - short run
+   * - R5
+     - ``rst_core_n`` pulses after 40 of 100 beats. The host offers beat 41 when ``host_tready`` rises, and the block takes beats 41 to 100 as a complete record. A formatter reset with credits outstanding lets the block overrun the formatter.
+     - Serious
+     - New outputs ``host_link_up`` and ``fmt_link_up``, low through a core reset and the head-table clear. The host resends and the formatter drops its open datasets and credits when they fall, extended by S1. The formatter's credit state is reset only with ``rst_core_n``.
+     - resets run, credits run
+   * - R6
+     - Yosys fsm extraction rebuilds a five-state machine from its assigned codes only. Code 110 then no longer returns to idle in the netlist, while the RTL property passes.
+     - Serious
+     - No fsm extraction or recoding, with ``fsm_encoding = "none"`` on each state register. The return-to-idle property runs on the RTL and on the synthesized netlist.
+     - The return-to-idle property of each machine, on the RTL and on the synthesized netlist
+   * - R7
+     - The head table is never initialized, and after reset a stale way can point at matching bytes. The RTL emits a copy that the model does not, and gate simulation from random memory contents fails.
+     - Serious
+     - Each bucket counts its valid ways, and all 512 buckets are cleared through port B after every core reset before the links rise.
+     - resets run and window run, on the RTL and on the netlist
+   * - R8
+     - With the SRAM clock pin 0.6 ns after its capture flops and a 0.3 ns OCV split, the head-table read slack is -0.04 ns. SRAM input hold is 0.85 to 1.05 ns at the slow corner, and a late SRAM clock adds to it.
+     - Serious
+     - Every SRAM clock pin arrives 0 to 0.5 ns ahead of the flops around it, inside the 0.6 ns skew. The remaining input hold is fixed with delay cells, which the cell budget allows for.
+     - Own clock script in the first clock tree run, sign-off setup and hold at both corners
+   * - R9
+     - Deciding pass-through only at the end of a held span delays a flushed record by about one cycle per held byte, 30 cycles in the case worked, past the 26-cycle bound.
+     - Serious
+     - The switch is causal, from the cost of bytes already encoded, with no holding buffer. The specification states the worst-case expansion.
+     - schemes run
+   * - R10
+     - Four bank pairs with 60 um channels leave about 140 wires at each mouth against about 190 usable tracks, and narrow SRAM channels have failed global route on this kit.
+     - Serious
+     - 80 um pair channels, with the pairs back to back without halo and about 5 um at the sides. If the outline is too short for the column, the fourth pair leaves it rather than the channels shrinking.
+     - Congestion map and overflow of the first routing run
+   * - R11
+     - The locked ``cells`` figure is 62,000 while the plan sizes everything on 31,000 cells.
+     - Minor
+     - No change to the limit, which is a ceiling at twice the estimate. The planned size is 31,000 placed cells, set by ``WAYS`` and corrected in the specification if still off.
+     - Cell counts of the first synthesis and the first placement run
+   * - R12
+     - The outline arithmetic was off (1.78 / 0.53 gives 2,592 by 1,296 um, not 2,560 by 1,280), the stage at which 53% holds was unstated, and the 2:1 ratio was applied to the core instead of the die.
+     - Minor
+     - Utilization is measured on the final layout. The first outline is sized from 1.2 times the scan netlist's cell area plus the macros, and the die is 2:1 with the core derived from it.
+     - Own floorplan check in CI, and the final figure in the README
+   * - R13
+     - An insertion delay of 3.0 ns can't hold at every corner, since buffer delays halve at the fast corner.
+     - Minor
+     - Insertion delay at most 3.0 ns at the slow corner, and skew at most 0.6 ns at every corner.
+     - Own clock script on the final layout
+   * - R14
+     - Only ``A_BIST_EN`` was named as tied low. A high ``B_BIST_EN`` would move port B of a two-port macro onto its BIST inputs.
+     - Minor
+     - Both BIST enables are tied low in the wrappers, and every other BIST input to 0.
+     - workload run, which drives both ports of every two-port macro
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The host has sent records A and B and starts C when ``rst_core_n`` falls. A and B are still in staging or in the formatter's open dataset and are dropped, and the host resends only C. A record that spans two datasets leaves an orphan piece in the closed one when it is sent again.
+     - Serious, held for the plan
+     - The host keeps each record until the formatter reports it in a closed dataset, and after a link loss resends from the first unreported one. The formatter discards the pieces of a record whose END is not in a closed dataset.
+     - resets run, with a core reset while records are in staging and in the formatter's open dataset
+   * - S2
+     - Segment 0 closes on its 256th entry after 700 data words. The next record's words in segment 1 leave before or between the trailer words, and no port names the segment, so a formatter that closes a dataset on its trailer puts segment 1 words into dataset 0.
+     - Serious, held for the plan
+     - New output ``fmt_tsegment`` on every data and index word. The formatter collects both segments at once, and a segment is reused only after its trailer has been sent.
+     - short run, latency run
+   * - S3
+     - 255 short unflushed records fill the index, and the next record ends with 20 bits in the packer. Its entry is the 256th and closes segment 0, but the 20 bits leave in segment 1, where no entry covers them.
+     - Serious, held for the plan
+     - A record whose entry is the 256th of its segment is flushed. Its last word is padded and written to the same segment before the segment closes.
+     - short run
+   * - S4
+     - ``rst_core_n`` falls just before a clock edge during a transfer. The asynchronous clear drops ``host_tready``, ``host_link_up``, ``fmt_tvalid`` and ``fmt_link_up`` inside the setup window of neighbours that keep running. RTL simulation shows a clean change and port timing covers only clocked launches. ``rst_servo_n`` does the same to the servo outputs.
+     - Serious, held for the plan
+     - Reset assertion is synchronous too. Two plain flops sample each reset, the port control flops are cleared through their D inputs, and one more flop resets the rest of the domain. These cycles are inside each minimum reset length.
+     - resets run, with each reset asserted in every cycle of a transfer
+   * - S5
+     - The plan lets an output register get its clock at 3.0 ns, 3.15 ns with OCV. Revision B's 4.2 ns output delay and 0.25 ns of uncertainty then leave 0.73 ns for clock-to-output, so a 1.0 ns path that signs off in Revision A fails Revision B by 0.27 ns, and the tree is frozen by then.
+     - Serious, held for the plan when the chip times from its clock root
+     - The port registers take the early part of the skew window, at most 2.5 ns at the slow corner, which leaves 1.26 ns. The base layout is timed with 4.2 ns output delays before the tree is frozen.
+     - Own clock script in the first clock tree run, and a timing run of the base layout with Revision B's output delays
+
+Architecture changes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A copy longer than its first compare needs further history reads on port A, which also writes one slot in four and serves second words. With two ways asking, the outcome depends on slot timing, stalls and bubbles, so the model would have to follow the RTL cycle by cycle.
+     - Serious
+     - Each position compares at most four bytes (a match length of 0 to 4). A longer copy grows by chaining through the next position's candidate at the same distance. Running copies need no history reads, and a lost second word depends on the position alone.
+     - workload run against the model, schemes run
+   * - C2
+     - A record that copies from an earlier record can't be decoded when that record's dataset was dropped after a link loss or is read alone. Clearing the head table for every record would cost 512 cycles each time.
+     - Serious
+     - The history restarts with every record. The head table persists, and a candidate is used only within ``d <= q``. Entries from earlier records then can't reach outside the record.
+     - window run, short run
+   * - C3
+     - The case of S2.
+     - Serious
+     - Added output ``fmt_tsegment``.
+     - As S2
+   * - C4
+     - The case of S4.
+     - Serious
+     - Synchronous reset assertion.
+     - As S4
+   * - C5
+     - The case of S3.
+     - Serious
+     - A record whose entry is the 256th of its segment is flushed.
+     - As S3
