@@ -220,10 +220,9 @@ module kediri_dce #(
   logic        pk_close;
   logic        pk_current_segment;
   logic        pk_record_done;
-  logic        ix_valid;
-  logic        ix_segment;
-  logic [7:0]  ix_number;
-  logic [47:0] ix_entry;
+  logic [1:0]       ix_valid;
+  logic [1:0][7:0]  ix_number;
+  logic [1:0][47:0] ix_entry;
 
   kd_packer u_packer (
     .clk                (clk_core),
@@ -242,7 +241,6 @@ module kediri_dce #(
     .pk_segment         (pk_segment),
     .pk_close           (pk_close),
     .ix_valid           (ix_valid),
-    .ix_segment         (ix_segment),
     .ix_number          (ix_number),
     .ix_entry           (ix_entry),
     .pk_current_segment (pk_current_segment),
@@ -251,10 +249,9 @@ module kediri_dce #(
   );
 
   // STAGING
-  logic        entry_write;
-  logic        entry_segment;
-  logic [7:0]  entry_number;
-  logic [47:0] entry_data;
+  logic [1:0]       entry_write;
+  logic [1:0][7:0]  entry_number;
+  logic [1:0][47:0] entry_data;
   logic [1:0]  trailer_pending;
   logic [1:0]  trailer_done;
   logic        data_valid;
@@ -274,9 +271,7 @@ module kediri_dce #(
     .pk_keep            (pk_keep),
     .pk_segment         (pk_segment),
     .pk_close           (pk_close),
-    .pk_current_segment (pk_current_segment),
     .ix_valid           (ix_valid),
-    .ix_segment         (ix_segment),
     .ix_number          (ix_number),
     .ix_entry           (ix_entry),
     .pipe_hold          (pipe_hold),
@@ -284,7 +279,6 @@ module kediri_dce #(
     .fill_level         (fill_level),
     .staging_empty      (staging_empty),
     .entry_write        (entry_write),
-    .entry_segment      (entry_segment),
     .entry_number       (entry_number),
     .entry_data         (entry_data),
     .trailer_pending    (trailer_pending),
@@ -311,7 +305,6 @@ module kediri_dce #(
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .entry_write     (entry_write),
-    .entry_segment   (entry_segment),
     .entry_number    (entry_number),
     .entry_data      (entry_data),
     .trailer_pending (trailer_pending),
