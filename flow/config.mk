@@ -1,0 +1,88 @@
+export DESIGN_NAME = kediri_dce
+export DESIGN_NICKNAME = kediri_dce
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# TOOLS
+export OPENROAD_EXE := $(shell command -v openroad)
+export OPENSTA_EXE := $(shell command -v sta)
+export YOSYS_EXE := $(shell command -v yosys)
+
+# SOURCES
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/kediri_dce.sdc
+export KD_SDC_FILE = $(SDC_FILE)
+export SCAN_ENABLE_FREE = 1
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist \
+              RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# FLOORPLAN
+# Scan netlist cell area in um2, from the latest synthesis. The outline grows
+# it by 1.2 for the tree and repair cells and adds the macros at 53%.
+export KD_CELL_AREA = 328000
+export KD_CELL_GROWTH = 1.2
+export KD_UTILIZATION = 0.53
+export KD_ASPECT = 2.0
+export KD_MARGIN = 17.5
+export KD_MATCH_CHANNEL = 150
+export KD_BANK_CHANNEL = 80
+export KD_BANK_SIDE = 5
+export KD_EAST_STRIP = 150
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TAPCELL_TCL = $(PLATFORM_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# PLACEMENT
+# The plan's utilization also sets the density that global placement aims at.
+export PLACE_DENSITY = 0.53
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export DONT_BUFFER_PORTS = 0
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+export SCAN_CHAINS = 8
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
