@@ -45,7 +45,7 @@ export FSM_SOURCES="${sources[*]}"
 settings=$(make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk" \
   WORK_HOME="$work/orfs" FLOW_HOME="$FLOW_HOME" PDK_ROOT="$PDK_ROOT" \
   print-DONT_USE_CELLS print-LATCH_MAP_FILE print-SCRIPTS_DIR print-ABC_DRIVER_CELL \
-  print-ABC_LOAD_IN_FF print-ABC_CLOCK_PERIOD_IN_PS print-TIEHI_CELL_AND_PORT \
+  print-ABC_LOAD_IN_FF print-ABC_CLOCK_PERIOD_IN_PS print-ABC_AREA print-TIEHI_CELL_AND_PORT \
   print-TIELO_CELL_AND_PORT print-MIN_BUF_CELL_AND_PORTS print-ADDITIONAL_SLOW_LIBS 2>/dev/null)
 
 setting() {
@@ -53,7 +53,7 @@ setting() {
 }
 
 for name in DONT_USE_CELLS LATCH_MAP_FILE SCRIPTS_DIR ABC_DRIVER_CELL ABC_LOAD_IN_FF \
-            ABC_CLOCK_PERIOD_IN_PS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS; do
+            ABC_CLOCK_PERIOD_IN_PS ABC_AREA TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS; do
   value=$(setting $name)
   if [ -z "$value" ]; then
     abandon "The flow configuration gives no $name"

@@ -269,25 +269,23 @@ module kd_staging (
   end
 
   // SEND SEQUENCE
-  logic [7:0] send_select;  // bank of the next word to send, one-hot
-  logic [7:0] send_select_next;
+  logic [2:0] send_bank;  // bank of the next word to send
+  logic [2:0] send_bank_next;
   logic       send_segment;
-  logic [7:0] send_rotated;
   logic [7:0] bank_ready;
   logic [7:0] bank_ready_next;
   logic [7:0] bank_last;
   logic       head_ready;
 
-  assign send_segment = |send_select[7:4];
-  assign send_rotated = {send_select[6:4], send_select[7], send_select[2:0], send_select[3]};
+  assign send_segment = send_bank[2];
 
   always_comb begin
-    send_select_next = send_select;
+    send_bank_next = send_bank;
     if (data_take) begin
       if (data_last) begin
-        send_select_next = send_segment ? 8'h01 : 8'h10;
+        send_bank_next = {!send_segment, 2'd0};
       end else begin
-        send_select_next = send_rotated;
+        send_bank_next = {send_segment, send_bank[1:0] + 2'd1};
       end
     end
   end
@@ -296,7 +294,7 @@ module kd_staging (
     for (int b = 0; b < 8; b++) begin
       if (return_valid && return_bank == 3'(b)) begin
         bank_ready_next[b] = 1'b1;
-      end else if (captured_take && send_select[b]) begin
+      end else if (captured_take && send_bank == 3'(b)) begin
         bank_ready_next[b] = 1'b0;
       end else begin
         bank_ready_next[b] = bank_ready[b];
@@ -306,14 +304,14 @@ module kd_staging (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      send_select <= 8'h01;
-      bank_ready  <= '0;
-      bank_last   <= '0;
-      head_ready  <= 1'b0;
+      send_bank  <= 3'd0;
+      bank_ready <= '0;
+      bank_last  <= '0;
+      head_ready <= 1'b0;
     end else begin
-      send_select <= send_select_next;
-      bank_ready  <= bank_ready_next;
-      head_ready  <= |(bank_ready_next & send_select_next);
+      send_bank  <= send_bank_next;
+      bank_ready <= bank_ready_next;
+      head_ready <= bank_ready_next[send_bank_next];
       for (int b = 0; b < 8; b++) begin
         if (read_issue && read_bank == 3'(b)) begin
           bank_last[b] <= read_last;
@@ -379,19 +377,23 @@ module kd_staging (
     assign bank_capture[b] = captured;
   end
 
-  // EGRESS WORD
-  logic [63:0] head_word;
+  // BANK PAIRS
+  // Each pair selects between its own two capture registers in its channel,
+  // and only the pair word leaves the channel toward the egress. The keep
+  // attribute stops synthesis from merging the two mux levels into one.
+  logic [63:0] pair_word [4];
 
-  always_comb begin
-    head_word = '0;
-    for (int b = 0; b < 8; b++) begin
-      head_word = head_word | ({64{send_select[b]}} & bank_capture[b]);
-    end
+  for (genvar p = 0; p < 4; p++) begin : gen_pair
+    (* keep *) logic [63:0] selected;
+
+    assign selected     = send_bank[0] ? bank_capture[2 * p + 1] : bank_capture[2 * p];
+    assign pair_word[p] = selected;
   end
 
+  // EGRESS WORD
   assign data_valid   = head_ready || bypass_ready;
-  assign data_word    = bypass_ready ? write_word : head_word;
-  assign data_last    = bypass_ready ? write_close : |(bank_last & send_select);
+  assign data_word    = bypass_ready ? write_word : pair_word[send_bank[2:1]];
+  assign data_last    = bypass_ready ? write_close : bank_last[send_bank];
   assign data_segment = send_segment;
   assign data_keep    = data_last ? close_keep[send_segment] : 8'hFF;
 
