@@ -47,18 +47,18 @@ First review
    * - R6
      - Yosys fsm extraction rebuilds a five-state machine from its assigned codes only. Code 110 then no longer returns to idle in the netlist, while the RTL property passes.
      - Serious
-     - No fsm extraction or recoding, with ``fsm_encoding = "none"`` on each state register. The return-to-idle property runs on the RTL and on the synthesized netlist.
-     - The return-to-idle property of each machine, on the RTL and on the synthesized netlist
+     - No fsm extraction or recoding, with ``fsm_encoding = "none"`` on each state register. The return-to-idle property runs on the RTL and on the synthesized netlist. As built, the only machines are the two segment machines of staging, binary with all four codes used.
+     - ``formal/run_fsm.sh``, on the RTL and on the unit's netlist from ``flow/synth.tcl``
    * - R7
      - The head table is never initialized, and after reset a stale way can point at matching bytes. The RTL emits a copy that the model does not, and gate simulation from random memory contents fails.
      - Serious
      - Each bucket counts its valid ways, and all 512 buckets are cleared through port B after every core reset before the links rise.
-     - resets run and window run, on the RTL and on the netlist
+     - resets run and window run on the RTL, and ``scripts/xcheck.py``, a four-state run from unknown memory contents. Gate-level runs are open.
    * - R8
      - With the SRAM clock pin 0.6 ns after its capture flops and a 0.3 ns OCV split, the head-table read slack is -0.04 ns. SRAM input hold is 0.85 to 1.05 ns at the slow corner, and a late SRAM clock adds to it.
      - Serious
      - Every SRAM clock pin arrives 0 to 0.5 ns ahead of the flops around it, inside the 0.6 ns skew. The remaining input hold is fixed with delay cells, which the cell budget allows for.
-     - Own clock script in the first clock tree run, sign-off setup and hold at both corners
+     - Own clock script in the first clock tree run, sign-off setup and hold at both corners. Open, no clock tree yet.
    * - R9
      - Deciding pass-through only at the end of a held span delays a flushed record by about one cycle per held byte, 30 cycles in the case worked, past the 26-cycle bound.
      - Serious
@@ -67,23 +67,23 @@ First review
    * - R10
      - Four bank pairs with 60 um channels leave about 140 wires at each mouth against about 190 usable tracks, and narrow SRAM channels have failed global route on this kit.
      - Serious
-     - 80 um pair channels, with the pairs back to back without halo and about 5 um at the sides. If the outline is too short for the column, the fourth pair leaves it rather than the channels shrinking.
-     - Congestion map and overflow of the first routing run
+     - 80 um pair channels, with the pairs back to back without halo and about 5 um at the sides. If the outline is too short for the column, the fourth pair leaves it rather than the channels shrinking. As built, the core is too short and the fourth pair stands on the south edge. A mouth carries 84 wires on the west side (write data, and address, enable and write of two banks) and, after C6, 64 read wires on the east side.
+     - Global route of the first placement run, which overflowed by 5,638 with 128 read wires at each east mouth (C6). The next placement run is open.
    * - R11
      - The locked ``cells`` figure is 62,000 while the plan sizes everything on 31,000 cells.
      - Minor
-     - No change to the limit, which is a ceiling at twice the estimate. The planned size is 31,000 placed cells, set by ``WAYS`` and corrected in the specification if still off.
-     - Cell counts of the first synthesis and the first placement run
+     - No change to the limit, which is a ceiling at twice the estimate. ``WAYS = 2`` is kept, and the specification corrects the planned size to about 18,500 placed cells.
+     - Run record "First synthesis and the choice of WAYS" (15,987 cells at ``WAYS = 2``) and the first placement run (18,503 placed cells)
    * - R12
      - The outline arithmetic was off (1.78 / 0.53 gives 2,592 by 1,296 um, not 2,560 by 1,280), the stage at which 53% holds was unstated, and the 2:1 ratio was applied to the core instead of the die.
      - Minor
      - Utilization is measured on the final layout. The first outline is sized from 1.2 times the scan netlist's cell area plus the macros, and the die is 2:1 with the core derived from it.
-     - Own floorplan check in CI, and the final figure in the README
+     - ``scripts/check_floorplan.tcl`` in CI (51.7% as placed in the first placement run). The final figure is open.
    * - R13
      - An insertion delay of 3.0 ns can't hold at every corner, since buffer delays halve at the fast corner.
      - Minor
      - Insertion delay at most 3.0 ns at the slow corner, and skew at most 0.6 ns at every corner.
-     - Own clock script on the final layout
+     - Own clock script on the final layout. Open.
    * - R14
      - Only ``A_BIST_EN`` was named as tied low. A high ``B_BIST_EN`` would move port B of a two-port macro onto its BIST inputs.
      - Minor
@@ -126,7 +126,7 @@ Second review
      - The plan lets an output register get its clock at 3.0 ns, 3.15 ns with OCV. Revision B's 4.2 ns output delay and 0.25 ns of uncertainty then leave 0.73 ns for clock-to-output, so a 1.0 ns path that signs off in Revision A fails Revision B by 0.27 ns, and the tree is frozen by then.
      - Serious, held for the plan when the chip times from its clock root
      - The port registers take the early part of the skew window, at most 2.5 ns at the slow corner, which leaves 1.26 ns. The base layout is timed with 4.2 ns output delays before the tree is frozen.
-     - Own clock script in the first clock tree run, and a timing run of the base layout with Revision B's output delays
+     - Own clock script in the first clock tree run, and a timing run of the base layout with Revision B's output delays. Both open.
 
 Architecture changes
 --------------------
@@ -165,3 +165,23 @@ Architecture changes
      - Serious
      - A record whose entry is the 256th of its segment is flushed.
      - As S3
+   * - C6
+     - In the first placement run the read data of both banks of a pair, 128 wires, left each pair channel for one wide mux toward the egress. Global route overflowed by 5,638.
+     - Serious
+     - Each pair selects its word by a 2:1 mux in its own channel, so 64 wires leave it. The four pair words and the bypass meet in the final selection. Port behaviour is unchanged cycle for cycle.
+     - Global route of the next placement run. Open.
+   * - C7
+     - A lookup reads a bucket on the head table's port A in the cycle in which port B writes the update of the same bucket by the lookup three ahead. The macro has no conflict handling for a read and a write of one address.
+     - Serious
+     - The read is dropped when port B writes the same bucket in that cycle, and forwarding supplies the bucket.
+     - The match search's forwarding, checked against the model by the workload, window, short and schemes runs
+   * - C8
+     - The one-hot send pointer of staging had 248 illegal values, and its rotation kept an illegal value illegal. After an upset or a scan load the egress could then take no staged word, or the OR of two banks' words.
+     - Minor
+     - The pointer is a 3-bit bank index, in which every code is a bank.
+     - workload and credits runs, through every bank
+   * - C9
+     - The specification as first written left open where the end control goes when a segment closes around it, which entries a record gets then, when the 256th-entry rule flushes, and how a switch and a copy meet at a record's end or in scheme 2. The model and the RTL could each choose, and the bench compares them bit for bit.
+     - Serious
+     - The rules are settled in the specification, in its sections on the scheme switch and on the packer and segments. The encoder places the end control, and the packer only sets its low bit for the 256th-entry rule.
+     - workload, short and schemes runs, bit for bit against the model

@@ -1,7 +1,7 @@
 Kediri-DCE integration notes
 ============================
 
-Kediri-DCE is delivered as one hard block, ``kediri_dce``, with 150 signal pins and its supply on TopMetal1. It sits between the host DMA engine on its west side and the tape formatter on its east side, and the servo controller reads its north pins. The first outline is 2,729 by 1,365 um, and the final one is fixed at RTL freeze. Ports and protocols are specified in :doc:`interface`. These notes give what the chip must provide.
+Kediri-DCE is delivered as one hard block, ``kediri_dce``, with 150 signal pins and its supply on TopMetal1. It sits between the host DMA engine on its west side and the tape formatter on its east side, and the servo controller reads its north pins. The die of the first placement run is 2,532.48 by 1,266.30 um, and the outline is fixed at RTL freeze. Ports and protocols are specified in :doc:`interface`. These notes give what the chip must provide.
 
 For each revision the build gives GDS, LEF, Liberty, the netlist, SPEF and SDC. The LEF view holds the exact pin positions and layers.
 
@@ -25,7 +25,7 @@ Pins
    * - East
      - ``fmt_``
      - 79
-     - North half
+     - North half, 643 to 943 um from the south edge
      - South half
    * - North
      - ``servo_``
@@ -35,7 +35,7 @@ Pins
    * - South
      - ``clk_core``, ``clk_servo``, ``rst_core_n``, ``rst_servo_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 22
-     - Near the middle
+     - In a gap between macros near the middle, clocks at about x = 1,670 um
      - Unchanged
 
 Revision B changes nothing else that the chip sees. The outline, the macros, the supply pins and the clock pins stay where they are.
@@ -46,7 +46,7 @@ Clocks
 - ``clk_core`` runs at 120 MHz and ``clk_servo`` at 50 MHz, with no phase relation between them. In scan shift both run at 25 MHz.
 - Both clocks must run while their resets are low.
 - Port timing assumes an ``sg13g2_buf_4`` driving each input, clocks included, and a 20 fF load on each output.
-- The ``host_`` and ``fmt_`` budgets count from the mean clock arrival at our port registers, which the Liberty view carries. The chip clocks its host and formatter interface registers to that arrival. A chip that times from its clock root instead still meets Revision B's 4.2 ns output delay, because the clock arrival at our port registers is at most 2.5 ns at the slow corner. The figure is to be measured in the first clock tree run.
+- The ``host_`` and ``fmt_`` budgets count from the mean clock arrival at our port registers, which the Liberty view carries. The chip clocks its host and formatter interface registers to that arrival. A chip that times from its clock root instead still meets Revision B's 4.2 ns output delay, because the clock arrival at our port registers is limited to 2.5 ns at the slow corner. No clock tree has been built yet, so the figure is not measured.
 
 Resets
 ------
@@ -69,18 +69,18 @@ The host DMA engine and the formatter firmware must follow the rules of :doc:`in
 Servo controller
 ----------------
 
-The servo controller samples ``servo_speed_step`` and ``servo_status`` on ``clk_servo``, with a 9 ns output delay budget. The step changes by one step at a time, except after a core reset, when it goes straight to 0 with ``servo_status[0]`` low. The status bits are levels, and a level shorter than one ``clk_servo`` cycle may not show.
+The servo controller samples ``servo_speed_step`` and ``servo_status`` on ``clk_servo``, with a 9 ns output delay budget. The step changes by one step at a time, except after a core reset, when it goes straight to 0 with ``servo_status[0]`` low. This holds only while the host keeps ``STEP_DWELL`` at 16 or more, which the block doesn't enforce. With a smaller value the step on the port may skip values or lag behind. The status bits are levels, and a level shorter than one ``clk_servo`` cycle may not show.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are held at 0 in functional operation. For scan shift both are 1 and both clocks run at 25 MHz. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_servo``. In ``test_mode`` the resets act straight from their pins. The chain lengths are to be measured at the first synthesis.
+``test_mode`` and ``scan_en`` are held at 0 in functional operation. For scan shift both are 1 and both clocks run at 25 MHz. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_servo``. In ``test_mode`` the resets act straight from their pins. In the first placement run chains 0 to 6 hold 500 or 501 flops each and chain 7 holds 27, so a shift takes 501 cycles.
 
 Supply
 ------
 
-The block's supply pins are the VDD and VSS straps on TopMetal1, which run north to south over the full core height. The SRAM supplies are joined to VDD and VSS inside the block. Signals use Metal1 to Metal5 and TopMetal1 carries only our straps. The chip can route over the block only on TopMetal2. We draw nothing on TopMetal2.
+The block's supply pins are the VDD and VSS straps on TopMetal1, 4 um wide with a VDD and VSS pair every 75.6 um, which run north to south over the full core height. A ring of Metal5 and TopMetal1 surrounds the core. The SRAM supplies are joined to VDD and VSS inside the block. Signals use Metal1 to Metal5 and TopMetal1 carries only our straps. The chip can route over the block only on TopMetal2. We draw nothing on TopMetal2.
 
 The chip's TopMetal2 straps run east to west across the block. Each crossing of a chip strap with one of our straps of the same net takes a TopVia2 stack and is a feed point. We sign off static IR drop with feed points at these crossings for one VDD and one VSS chip strap in every 150 um of the block's height. The chip must place its straps at least that densely.
 
-The specification's 3% IR-drop limit per rail is the block's own share, from the feed points down to the cells. The chip's drop from its pads to the feed points adds to it and must fit in the chip's own budget. Chip straps wider than 5 um that run side by side for more than 50 um over the block need 5 um between them, by the kit's rule TM2.bR. The block's IR drop is to be measured in the first routing run.
+The specification's 3% IR-drop limit per rail is the block's own share, from the feed points down to the cells. The chip's drop from its pads to the feed points adds to it and must fit in the chip's own budget. Chip straps wider than 5 um that run side by side for more than 50 um over the block need 5 um between them, by the kit's rule TM2.bR. The block's IR drop is not measured yet, since there is no routed layout.

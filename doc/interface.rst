@@ -181,7 +181,7 @@ Delays count from the mean clock arrival at the block's port registers. Every po
 Host stream
 -----------
 
-The block takes a beat in every cycle in which ``host_tvalid`` and ``host_tready`` are both high, and places no other rule on ``host_tvalid``. ``host_tready`` is high only while the link is up, the pipeline is not frozen and the ingress can take a beat. It may be low in any cycle, and it stays low while a configuration command waits to be executed.
+The block takes a beat in every cycle in which ``host_tvalid`` and ``host_tready`` are both high, and places no other rule on ``host_tvalid``. ``host_tready`` is high only while the link is up, the pipeline is not frozen and the ingress can take a beat. It may be low in any cycle, it is never high in two cycles in a row, and it stays low while a configuration command waits to be executed. The block therefore takes at most one beat in two cycles, which with full beats is still twice the byte rate.
 
 A packet is the beats up to and including the one with ``host_tlast``. Its type is ``host_ttype`` of its first beat, and the types of later beats are ignored.
 
@@ -227,7 +227,7 @@ Egress stream
 
 The block sends a word in every cycle in which ``fmt_tvalid`` is high. There is no ready signal, and the formatter must take every word, which the credits guarantee.
 
-The block keeps an 8-bit credit count, which is zero after a core reset. Each cycle with ``fmt_credit`` high adds one credit, and each word sent takes one. ``fmt_tvalid`` is high only while the count is above zero. Credits are ignored while ``fmt_link_up`` is low and while the count is 255. The formatter must keep at most 255 credits outstanding, counted as credits returned less words received since ``fmt_link_up`` last rose.
+The block keeps an 8-bit credit count, which is zero after a core reset. Each cycle with ``fmt_credit`` high adds one credit if ``fmt_link_up`` is 1 in that cycle and the count is below 255, and each word sent takes one. ``fmt_tvalid`` is high only while the count is above zero. A credit returned while ``fmt_link_up`` is low or the count is 255 is ignored. The formatter must keep at most 255 credits outstanding, counted as credits returned less words received since ``fmt_link_up`` last rose.
 
 .. list-table:: Words
    :header-rows: 1
@@ -258,12 +258,12 @@ The block keeps an 8-bit credit count, which is zero after a core reset. Each cy
      - 1
      - 0
 
-``fmt_ttype`` 3 is never sent. When several words are ready, status words go first, then data words, then index words.
+``fmt_ttype`` 3 is never sent. When several words are ready, a status word goes first, then a data word, then an index word. An index word is sent only when no data word that the block has already taken for staging is unsent.
 
 Data words
 ~~~~~~~~~~
 
-Data words carry the symbol stream of :doc:`spec`, in the sections on symbols and on the packer and segments. Symbols are packed MSB first and records back to back. A flushed record and a file mark end with zero padding to the end of their word, and that word has a keep of the leading ``ceil(used bits / 8)`` bytes. Every other data word has a keep of 0xFF. The data words of a segment are sent in order, and the n-th data word of a segment (from 0) is its word n.
+Data words carry the symbol stream of :doc:`spec`, in the sections on symbols and on the packer and segments. Symbols are packed MSB first and records back to back, and a record's first bit follows the previous record's end control or padding. A flushed record and a file mark end with zero padding to the end of their word. That word has a keep of the leading ``ceil(used bits / 8)`` bytes, counting every used bit of the word, those of earlier records too, and a keep of 0xFF when the end control ends exactly at bit 64. Every other data word has a keep of 0xFF. The data words of a segment are sent in order, and the n-th data word of a segment (from 0) is its word n.
 
 Segments
 ~~~~~~~~
@@ -273,6 +273,7 @@ The block fills segments 0 and 1 alternately, from segment 0 after every core re
 - A segment's data words come first, the last one with ``fmt_tlast``.
 - After its last data word, the segment's entries follow as index words in entry order, numbered from 0, the last one with ``fmt_tlast``.
 - Data words of the next segment may come before or between these index words. ``fmt_tsegment`` tells them apart, and the formatter collects both segments at once.
+- With nothing else to send, the first index word of a trailer leaves 6 cycles after the segment's last data word, and then 4 index words leave in every 5 cycles.
 - A segment takes new words only after its last data word and its trailer have been sent.
 
 Index entries
@@ -305,7 +306,7 @@ A record has one entry in each segment that holds at least one of its bits.
    * - 23:0
      - In an entry with END, the record's input bytes modulo 2^24, else 0
 
-EMPTY, FLUSHED and FILE_MARK are set only in an entry with END. A file mark's entry has START, END, FILE_MARK and FLUSHED, and a byte count of 0. A piece that continues a record from the segment before has word and bit offset 0 and no START.
+EMPTY, FLUSHED and FILE_MARK are set only in an entry with END. An entry without END has START if the record begins in its segment and no flag otherwise, and a byte count of 0. A piece that continues a record from the segment before has word and bit offset 0 and no START. A file mark's entry has START, END, FILE_MARK and FLUSHED, and a byte count of 0. A file mark or an empty record whose end control is cut by a segment close has two entries, a START piece in the first segment and an entry with END and its flags in the next.
 
 Status words
 ~~~~~~~~~~~~
@@ -345,7 +346,7 @@ Registers are 16 bits wide and are reached by configuration commands. Unlisted a
      - ``STEP_SHIFT``
      - RW
      - 0x0007
-     - [3:0] Log2 of the words per further step. A value above 10 reads and acts as 10.
+     - [3:0] Log2 of the words per further step. A value above 10 is stored, read and used as 10.
    * - 0x04
      - ``STEP_HYST``
      - RW
@@ -355,7 +356,7 @@ Registers are 16 bits wide and are reached by configuration commands. Unlisted a
      - ``STEP_DWELL``
      - RW
      - 0x0100
-     - [15:0] Minimum ``clk_core`` cycles between step changes
+     - [15:0] Minimum ``clk_core`` cycles between step changes. The host keeps it at 16 or more.
    * - 0x08
      - ``STATUS``
      - RO
@@ -387,19 +388,23 @@ Registers are 16 bits wide and are reached by configuration commands. Unlisted a
      - 0
      - Reserved-type beats dropped, wrapping at 16 bits
 
-A segment is busy from its first data word until its trailer has been sent. Pass-through is active from a switch to scheme 2 until the switch back or the end of that record. ``CONTROL`` acts from the next record, and the ``STEP_`` registers act on the buffer manager from the cycle after the write. The host must keep ``STEP_DWELL`` at 16 or more, because the servo side needs the step to hold for several of its own cycles.
+A segment is busy from its first data word until its trailer has been sent. Pass-through is active from a switch to scheme 2 until the switch back or the end of that record. ``CONTROL`` is sampled at the start of each record and acts from the next record. The ``STEP_`` registers act on the buffer manager from the cycle after the write.
 
 Speed step and status
 ---------------------
 
-The fill level F is the number of data words handed to staging and not yet sent, 0 to 2,048. The target step for a fill level x is
+The fill level F is the number of data words written into staging, bypassed words included, and not yet taken by the egress, 0 to 2,048. The target step for a fill level x is
 
 ::
 
    T(x) = 0                                            if x < STEP_BASE
    T(x) = min(7, 1 + ((x - STEP_BASE) >> STEP_SHIFT))  otherwise
 
-The step S is 0 after a core reset. S becomes S+1 when ``T(F) > S`` and S-1 when ``T(F + STEP_HYST) < S``, and two changes are at least ``STEP_DWELL`` cycles apart. ``servo_speed_step`` shows S within 6 ``clk_servo`` cycles of a change. It changes by one step at a time, except that a core reset takes it to 0 directly.
+The step S is 0 after a core reset. S becomes S+1 when ``T(F) > S`` and S-1 when ``T(F + STEP_HYST) < S``, and two changes are at least ``STEP_DWELL`` cycles apart. A change of F reaches S within 4 ``clk_core`` cycles when the dwell is over.
+
+The step crosses to ``clk_servo`` in Gray code. The servo side takes a value only when it has sampled it in two consecutive ``clk_servo`` cycles, and ``servo_speed_step`` shows a new S at the fourth ``clk_servo`` edge counted from the first one that samples it, within 6 ``clk_servo`` cycles of the change. While ``STEP_DWELL`` is 16 or more it changes by one step at a time, except that a core reset takes it to 0 directly.
+
+The host must keep ``STEP_DWELL`` at 16 or more, and the block doesn't enforce it. A step held for 16 ``clk_core`` cycles (133 ns) is sampled at least six times by ``clk_servo``, so the servo side sees every step twice in a row and shows each one. With a smaller ``STEP_DWELL`` the step may change faster than the crossing samples it. The servo side still shows only a value that it has seen twice in a row, but ``servo_speed_step`` may then skip steps or lag behind S.
 
 .. list-table:: ``servo_status``
    :header-rows: 1
@@ -410,7 +415,7 @@ The step S is 0 after a core reset. S becomes S+1 when ``T(F) > S`` and S-1 when
    * - 0
      - Core link up, as ``host_link_up``
    * - 1
-     - Staging empty, F = 0 and no trailer pending
+     - Staging empty, F = 0 and no closed segment with data or a trailer still to send
    * - 2
      - Pipeline frozen
    * - 3
@@ -437,19 +442,25 @@ Where requests meet
    * - Case
      - Outcome
    * - Two positions in flight on the same bucket
-     - Each lookup sees every earlier insertion. The output is as if positions were handled one at a time in order.
+     - Each lookup sees every earlier insertion. The output is as if positions were handled one at a time in order. A head-table read of the bucket that is written in the same cycle is dropped, and the bucket is forwarded.
    * - A history word written and read in one slot
-     - The read takes the bytes from the delay line, with the same outcome.
+     - The read is not made, and the bytes come from the window of recent bytes, with the same outcome.
    * - Read and write of one staging bank in one cycle
      - The write goes first and the read retries in the next cycle. No word is lost or reordered.
    * - A segment's index memory
      - Written only while the segment is open and read only after it has closed, so the two never meet.
    * - Configuration write behind a record still in the pipeline
      - Held, with ``host_tready`` low, until no byte of earlier records remains ahead of the packer. The write acts from the next record.
+   * - Reserved beat in the cycle of a ``STATUS`` read
+     - The status word has ``STATUS[2]`` as it was before that cycle, and the flag is set afterwards.
+   * - Counter read in the cycle of a counted event
+     - The status word has the count before the event, and the event is counted.
+   * - ``STEP_DWELL`` written while a dwell runs
+     - The running dwell keeps its length. The new value counts from the next step change.
    * - Status read against data words still queued
      - The order is free. A status word may overtake data words of earlier records. Status words keep their own order.
    * - Index trailer of segment N against data of segment N+1
-     - The order is free. ``fmt_tsegment`` tells them apart, data words keep their order and index words keep entry order.
+     - The order is free. ``fmt_tsegment`` tells them apart, data words keep their order and index words keep entry order. An index word waits while any data word already taken for staging is unsent.
    * - A segment needed again before its trailer is sent
      - The pipeline freezes until the trailer has been sent.
    * - Credit returned in the cycle a word is sent
