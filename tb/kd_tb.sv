@@ -251,6 +251,7 @@ module kd_tb;
   int     credit_budget = 0;
   int     credit_trickle = 0;
   bit     credit_noise = 1'b0;
+  bit     credit_stalled = 1'b0;
   bit     fmt_link_previous = 1'b0;
   longint data_words_seen = 0;
   longint index_words_seen = 0;
@@ -1104,6 +1105,8 @@ module kd_tb;
           credit_budget--;
         end else if (credit_trickle > 0 && jitter(credit_trickle) == 0) begin
           drive = 1'b1;
+        end else if (credit_stalled && host_stall_cycles >= 32 && host_stall_cycles % 16 == 0) begin
+          drive = 1'b1;
         end
       end
     end else if (credit_noise) begin
@@ -1887,6 +1890,62 @@ module kd_tb;
     check_servo_status(4'b0111, 4'b0001, $sformatf("fill %0d words", fill));
   endtask
 
+  // Bytes other than 0xFF, so that every literal costs one bit more than raw.
+  function automatic void add_plain(int count);
+    repeat (count) build.push_back(byte'(draw(255)));
+  endfunction
+
+  // Periodic bytes behind a run. Each run length moves the end of the
+  // record's first word by up to one position, so that over the lengths the
+  // freeze meets every lane of a history word.
+  function automatic host_packet lane_record(int run);
+    byte unsigned value;
+    add_period(240, between(9, 40));
+    value = build[0] ^ 8'h80;
+    repeat (run) build.push_front(value);
+    return record_packet(KEEP_FULL, 1'b0);
+  endfunction
+
+  // Literals, then copies of three bytes back to back, each from the start of
+  // the record and none continuing the one before. The first check of 32
+  // bytes counts them and keeps scheme 1, and the second, over literals,
+  // switches to scheme 2 at a place that the first check's count decides.
+  function automatic host_packet count_record(int place, int copies);
+    int source;
+    int previous;
+    add_plain(place);
+    previous = -1;
+    for (int i = 0; i < copies; i++) begin
+      source = between(0, place - 3);
+      while (source == previous + 3 || source == previous) source = between(0, place - 3);
+      for (int j = 0; j < 3; j++) build.push_back(build[source + j]);
+      previous = source;
+    end
+    add_plain(100 - build.size());
+    return record_packet(KEEP_FULL, 1'b0);
+  endfunction
+
+  // Every record here is flushed, so its first word needs the segment of the
+  // record two back. Credits come one at a time only while the host is
+  // stalled, and stop as soon as that segment is sent and the pipeline runs
+  // again. Each record then freezes a fixed number of positions after its
+  // first word is complete.
+  task automatic frozen_records();
+    credit_always = 1'b0;
+    add_random(2200);
+    send(record_packet(KEEP_FULL, 1'b0));
+    wait_credits_used(20000, "credits left before the frozen records");
+    credit_stalled = 1'b1;
+    for (int run = 0; run < 12; run++) send(lane_record(run));
+    for (int place = 5; place < 8; place++) send(count_record(place, 4));
+    wait_host_idle(60000, "records frozen at their first word");
+    credit_stalled = 1'b0;
+    credit_always = 1'b1;
+    wait_drained(20000, "records frozen at their first word");
+  endtask
+
+  int steady_addresses[9] = '{'h00, 'h01, 'h02, 'h03, 'h04, 'h05, 'h09, 'h0A, 'h0B};
+
   task automatic run_credits();
     int fill;
     int step;
@@ -1917,6 +1976,9 @@ module kd_tb;
     credit_always = 1'b1;
     wait_drained(60000, "after starvation");
 
+    // freezes at chosen points of a record
+    frozen_records();
+
     // fill level against the speed step
     settle_step(0, "empty staging");
     check_servo_status(4'b0111, 4'b0011, "empty staging");
@@ -1941,19 +2003,22 @@ module kd_tb;
     check_servo_status(4'b0111, 4'b0001, "filled");
 
     // status reads wait for credits behind queued data
+    // There are more reads than the status queue of the egress holds. Those
+    // after the third read registers that stay put while the data drains,
+    // because they may execute only once credits come back.
     status_known_mask = 16'h00F0;
     status_known_value = {8'h00, 1'b0, 3'(step), 4'b0000};
     fill_known = 1'b1;
     command(0, ADDRESS_STATUS, 0);
     command(0, ADDRESS_FILL, 0);
     command(0, ADDRESS_WORDS_OUT, 0);
+    foreach (steady_addresses[i]) command(0, steady_addresses[i], 0);
     send_commands();
-    wait_host_idle(2000, "status reads");
+    wait_cycles(300);
     fill_known = 1'b0;
     status_known_mask = 16'h0000;
-    wait_cycles(200);
     if (status_words_seen != 0) fail("status word left without a credit");
-    drain_to(170, step, 3);
+    drain_to(170, step, 3 + $size(steady_addresses));
     drain_to(80, step, 0);
     drain_to(50, step, 0);
     drain_to(30, step, 0);
