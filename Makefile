@@ -22,9 +22,9 @@ VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print('
 export VERILOG_FILES
 FLOW_FILES = flow/config.mk constraints/kediri_dce.sdc
 SYNTH_INPUTS = $(VERILOG_FILES) flow/synth.tcl $(FLOW_FILES)
-FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(FLOW_FILES)
-PLACE_INPUTS = flow/pins.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
-CTS_INPUTS = flow/post_cts.tcl $(FLOW_FILES)
+FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(FLOW_FILES)
+PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
+CTS_INPUTS = flow/clock_wires.tcl flow/post_cts.tcl $(FLOW_FILES)
 
 # A stage runs again only when the content of its inputs, the stamp of the
 # stage before it or the tools change. Dates play no part.
@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds report check_floorplan test_check_floorplan ci clean
+.PHONY: all synth floorplan place cts route final gds report check_floorplan test_check_floorplan clock_report test_clock_report ci clean
 
 all: place
 
@@ -81,12 +81,79 @@ test_check_floorplan: place
 		fi; \
 	done
 
+# CLOCK TREE REPORT
+# On the final layout once there is one, else on the tree.
+CLOCK_ODB ?= $(if $(wildcard $(RESULTS)/6_final.odb),$(RESULTS)/6_final.odb,$(RESULTS)/4_cts.odb)
+
+clock_report: cts
+	@for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$mode \
+			CLOCK_MODE=$$mode CLOCK_ODB=$(CLOCK_ODB) || exit 1; \
+	done
+
+test_clock_report: cts
+	@for test in tests/cases/clock_report_*.tcl; do \
+		case=$$(basename $$test .tcl); \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$$case \
+			CLOCK_MODE=func CLOCK_ODB=$(CLOCK_ODB) DAMAGE=$(CURDIR)/$$test > /dev/null 2>&1; \
+		if grep -q "^FAIL  $${case#clock_report_} " $(WORK)/logs/$$case.log; then \
+			echo "$$case: fails as it should"; \
+		else \
+			echo "$$case: the report missed the damage"; exit 1; \
+		fi; \
+	done
+
 # CI
 ci:
-	signoff run signoff/kediri_dce.toml --only lock,design,bench --out $(SIGNOFF_OUT)
+	signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)
 	$(MAKE) place
 	signoff run signoff/kediri_dce.toml --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)-early
 	$(MAKE) check_floorplan test_check_floorplan
+	$(MAKE) scan_shift test_scan_shift
+	$(MAKE) fsm test_fsm xcheck test_xcheck
 
 clean:
 	rm -rf $(WORK)
+
+# OWN CHECKS
+.PHONY: fsm test_fsm scan_shift test_scan_shift xcheck test_xcheck
+
+fsm:
+	bash formal/run_fsm.sh
+
+test_fsm:
+	@if bash formal/run_fsm.sh tests/cases/fsm_default_holds > build/fsm_default_holds.log 2>&1; then \
+		echo "fsm_default_holds: the check missed the damage"; exit 1; \
+	elif grep -q " rtl .*FAIL" build/fsm_default_holds.log; then \
+		echo "fsm_default_holds: fails as it should"; \
+	else \
+		echo "fsm_default_holds: the check could not run"; exit 1; \
+	fi
+
+scan_shift: place
+	python3 scripts/scan_shift.py --odb $(RESULTS)/3_place.odb
+
+test_scan_shift: place
+	@for test in tests/cases/scan_shift_*.tcl; do \
+		case=$$(basename $$test .tcl); \
+		python3 scripts/scan_shift.py --odb $(RESULTS)/3_place.odb --damage $$test --work build/$$case > build/$$case.log 2>&1; \
+		if tail -1 build/$$case.log | grep -q "FAIL$$" && ! grep -q "could not run" build/$$case.log; then \
+			echo "$$case: fails as it should"; \
+		else \
+			echo "$$case: the check missed the damage"; exit 1; \
+		fi; \
+	done
+
+xcheck:
+	python3 scripts/xcheck.py
+
+test_xcheck:
+	@for test in tests/cases/xcheck_*/; do \
+		case=$$(basename $$test); \
+		python3 scripts/xcheck.py --rtl $$test --work build/$$case > build/$$case.log 2>&1; \
+		if tail -1 build/$$case.log | grep -q "FAIL$$" && ! grep -q "could not run" build/$$case.log; then \
+			echo "$$case: fails as it should"; \
+		else \
+			echo "$$case: the check missed the damage"; exit 1; \
+		fi; \
+	done

@@ -41,9 +41,10 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # FLOORPLAN
-# Scan netlist cell area in um2, from the latest synthesis. The outline grows
-# it by 1.2 for the tree and repair cells and adds the macros at 53%.
-export KD_CELL_AREA = 328000
+# Cell area in um2 of the scan netlist with the ties and mouth buffers of the
+# floorplan, from the latest floorplan. The outline grows it by 1.2 for the
+# tree and repair cells and adds the macros at 53%.
+export KD_CELL_AREA = 354000
 export KD_CELL_GROWTH = 1.2
 export KD_UTILIZATION = 0.53
 export KD_ASPECT = 2.0
@@ -51,9 +52,11 @@ export KD_MARGIN = 17.5
 export KD_MATCH_CHANNEL = 150
 export KD_BANK_CHANNEL = 80
 export KD_BANK_SIDE = 5
+export KD_PAIR_PASSAGE = 50
 export KD_EAST_STRIP = 150
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/channels.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
@@ -66,15 +69,17 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
 # PLACEMENT
-# The plan's utilization also sets the density that global placement aims at.
-export PLACE_DENSITY = 0.53
+# The logic takes only a fifth of the room that the macros leave. At a
+# density of 0.53 it packed into one block between the west macros and the
+# bank column, whose routing overflowed while the west half stayed empty.
+export PLACE_DENSITY = 0.45
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export DONT_BUFFER_PORTS = 0
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export SCAN_CHAINS = 8
 export SETUP_SLACK_MARGIN = 0.0
@@ -83,6 +88,7 @@ export TNS_END_PERCENT = 100
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

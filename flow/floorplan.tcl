@@ -59,8 +59,9 @@ set history1_box [put [lindex $histories 1] $history_x $history1_y MX]
 # Four face-to-face pairs, back to back, each pair around its own channel.
 # Segment 0 takes the northern pairs. When the core is too short for all
 # four, the column keeps the northern pairs against the north edge and the
-# rest stand on the south edge just west of it, with the channels at full
-# width.
+# rest stand on the south edge west of it, with the channels at full width.
+# A pair off the column leaves a passage to it, through which the packer's
+# nets reach that pair's channel.
 lassign [size [lindex $banks 0]] bank_width bank_height
 set pair_height [expr {2.0 * $bank_height + $::env(KD_BANK_CHANNEL)}]
 set column_pairs [expr {min(4, int(($core_top - $core_bottom) / $pair_height))}]
@@ -88,10 +89,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set bottom [expr {$column_bottom + ($column_pairs - 1 - $pair) * $pair_height}]
     lappend stacks [put_pair $upper $lower $column_x $bottom]
   } else {
-    set x [expr {$column_x - ($pair - $column_pairs + 1) * ($bank_width + $side)}]
+    set x [expr {$column_x - $::env(KD_PAIR_PASSAGE) - ($pair - $column_pairs + 1) * $bank_width - ($pair - $column_pairs) * $side}]
     lappend stacks [put_pair $upper $lower $x $core_bottom]
   }
 }
+set column_right [expr {$column_x + $bank_width}]
 
 # INDEX MACROS, SOUTH EDGE
 # Index 1 abuts index 0 in the south west corner, or, where a bank pair has
@@ -117,66 +119,6 @@ foreach pair_box $stacks {
   create_blockage -region [list [expr {$left - $side}] $bottom $left $top]
   create_blockage -region [list $right $bottom [expr {$right + $side}] $top]
 }
-
-# TIE CELLS
-# Synthesis leaves one tie cell of each kind for all constant pins, most of
-# them the SRAMs' test inputs and the reset pins of flops without a reset.
-# Each new tie drives at most eight neighbouring pins of one SRAM, or eight
-# cells in name order, to keep the kit's fanout limit with few ties.
-proc output_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-}
-
-set tie_count 0
-foreach tie [$block getInsts] {
-  if {[[$tie getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
-    continue
-  }
-  set net [[output_pin $tie] getNet]
-  set macro_loads {}
-  set cell_loads {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$inst eq $tie} {
-      continue
-    }
-    if {[[$inst getMaster] isBlock]} {
-      lappend macro_loads [list [$inst getName] [[$iterm getBBox] xMin] $iterm]
-    } else {
-      lappend cell_loads [list {} [$inst getName] $iterm]
-    }
-  }
-  set loads [concat [lsort -dictionary -index 0 [lsort -integer -index 1 $macro_loads]] [lsort -dictionary -index 1 $cell_loads]]
-  set group {}
-  set owner ""
-  foreach load [concat $loads {{end 0 {}}}] {
-    lassign $load name place iterm
-    if {[llength $group] == 8 || ($name ne $owner && [llength $group] > 0)} {
-      incr tie_count
-      set new_net [odb::dbNet_create $block "tie_net_$tie_count"]
-      set new_tie [odb::dbInst_create $block [$tie getMaster] "tie_$tie_count"]
-      [output_pin $new_tie] connect $new_net
-      foreach pin $group {
-        $pin disconnect
-        $pin connect $new_net
-      }
-      set group {}
-    }
-    set owner $name
-    if {$iterm ne ""} {
-      lappend group $iterm
-    }
-  }
-  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $net
-  }
-}
-puts "Tie cells: $tie_count for the constant pins"
 
 # SCAN FLOPS
 # Flops become scan flops before the grid goes in. The chains are stitched

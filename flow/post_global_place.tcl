@@ -1,0 +1,77 @@
+set block [ord::get_db_block]
+
+# RESET TIES
+# The flops without a reset share the tie that synthesis gave them until
+# now. Neighbours are taken in strips of 40 um from west to east and north
+# to south, and every eight of them get a tie of their own in their middle.
+set strip 40.0
+set tie_count 0
+foreach tie [$block getInsts] {
+  if {[[$tie getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi} || [$tie getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  foreach iterm [$tie getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $tie} {
+      set box [[$iterm getInst] getBBox]
+      set x [ord::dbu_to_microns [$box xMin]]
+      set y [ord::dbu_to_microns [$box yMin]]
+      lappend loads [list [expr {int($x / $strip)}] $y $x $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 [lsort -real -decreasing -index 1 $loads]]
+
+  while {[llength $loads] > 0} {
+    set column [lindex $loads 0 0]
+    set group {}
+    while {[llength $group] < 8 && [llength $loads] > 0 && [lindex $loads 0 0] == $column} {
+      lappend group [lindex $loads 0]
+      set loads [lrange $loads 1 end]
+    }
+    set new_tie [odb::dbInst_create $block [$tie getMaster] "reset_tie_$tie_count"]
+    set new_net [odb::dbNet_create $block "reset_tie_net_$tie_count"]
+    foreach iterm [$new_tie getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        $iterm connect $new_net
+      }
+    }
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach load $group {
+      lassign $load strip_index y x iterm
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    set count [llength $group]
+    $new_tie setLocation [ord::microns_to_dbu [expr {$x_sum / $count}]] [ord::microns_to_dbu [expr {$y_sum / $count}]]
+    $new_tie setPlacementStatus PLACED
+    incr tie_count
+  }
+  if {[llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "Reset ties: $tie_count for the flops without a reset"
+
+# FLOORPLAN CELLS
+# The macro ties and the channel mouth buffers were fixed for global
+# placement only. Legalization may now shift them a little where repair
+# resizes them.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+
+# SCAN CHAINS
+source $::env(DESIGN_DIR)/scan_chains.tcl
