@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one flow run of the full design at 8 threads. Slacks are at the slow corner in func for setup and at the fast corner for hold, after the stage's own repair. Overflow is the global router's total. Cell area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - First placement (:doc:`place_first`)
+     - ``8397bfb``
+     - global placement, repair, global route
+     - -0.03
+     - -0.14
+     - -0.68 (no tree)
+     - 5,638
+     - not routed
+     - 356,958
+     - 18,503
+   * - Second placement (:doc:`place_second`)
+     - ``4cf82cc``
+     - global placement, repair, global route
+     - 0.00 (worst +0.02)
+     - 0.00
+     - -0.70 (no tree)
+     - 0
+     - not routed
+     - 381,271
+     - 21,524
+
+The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.
