@@ -17,6 +17,8 @@ Setup at the slow corner is met after repair::
     wns max 0.00
     worst slack max 0.02
 
+The closest paths run from ``pipe_hold`` (its fanout reaches the whole byte pipeline) into the packer's index entry registers (+0.018 ns), from the ingress beat register to the head-table read address (+0.023 ns) and from the staging send pointer through the pair muxes to ``fmt_tdata`` (+0.026 ns). The first is the next candidate for an RTL change, a registered copy of the hold per unit.
+
 The hold miss of -0.70 ns at the fast corner is on SRAM address and data inputs with ideal clocks, and is left to the clock tree and the hold repair after it. The eight scan chains hold 500 or 501 flops each on clk_core and 27 on clk_servo, and the scan shift simulation passes on this placed netlist.
 
 .. image:: place_second.png
