@@ -36,5 +36,15 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - not routed
      - 381,271
      - 21,524
+   * - First clock tree (:doc:`cts_first`)
+     - ``4cf82cc``
+     - clock tree, repair; global route stopped
+     - 0.00
+     - 0.00
+     - +0.05
+     - not converged (stopped)
+     - not routed
+     - about 393,900
+     - 23,390
 
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.
