@@ -44,7 +44,7 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - +0.05
      - not converged (stopped)
      - not routed
-     - about 393,900
+     - 429,865
      - 23,390
 
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.
