@@ -25,6 +25,9 @@ SYNTH_INPUTS = $(VERILOG_FILES) flow/synth.tcl $(FLOW_FILES)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(FLOW_FILES)
 PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
 CTS_INPUTS = flow/clock_wires.tcl flow/post_cts.tcl $(FLOW_FILES)
+GRT_INPUTS = $(FLOW_FILES)
+ROUTE_INPUTS = flow/pre_route.tcl $(FLOW_FILES)
+FINAL_INPUTS = $(FLOW_FILES)
 
 # A stage runs again only when the content of its inputs, the stamp of the
 # stage before it or the tools change. Dates play no part.
@@ -40,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds report check_floorplan test_check_floorplan clock_report test_clock_report ci clean
+.PHONY: all synth floorplan place cts grt route final gds report check_floorplan test_check_floorplan clock_report test_clock_report ci clean
 
 all: place
 
@@ -56,11 +59,14 @@ place: floorplan
 cts: place
 	$(call stage,cts,$(STAMPS)/place,$(CTS_INPUTS),4_cts.odb,do-cts)
 
-route: cts
-	@echo "route: detailed routing is not part of this flow yet" && exit 1
+grt: cts
+	$(call stage,grt,$(STAMPS)/cts,$(GRT_INPUTS),5_1_grt.odb,do-5_1_grt)
+
+route: grt
+	$(call stage,route,$(STAMPS)/grt,$(ROUTE_INPUTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final gds: route
-	@echo "$@: the final stage is not part of this flow yet" && exit 1
+	$(call stage,final,$(STAMPS)/route,$(FINAL_INPUTS),6_final.gds,do-finish do-gds)
 
 # PLACEMENT REPORT
 report: place

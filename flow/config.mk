@@ -92,3 +92,8 @@ export CTS_BUF_DISTANCE = 300
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

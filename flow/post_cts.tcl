@@ -1,17 +1,21 @@
-global block clock inserted
+global block clock tree
 # Port budgets count from the registers' mean clock arrival, which exists only
 # now, so the constraints are read again before the tree is trimmed and the
 # timing repaired.
 set ::clock_tree_built 1
 source $::env(KD_SDC_FILE)
 source $::env(DESIGN_DIR)/clock_wires.tcl
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set clock clk_core
 
+proc retime {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
 # Late arrival in ns of the rising clock edge at a pin, at a corner.
-proc arrival {pin {corner slow}} {
+proc arrival {pin corner} {
   global clock
   set latest ""
   set vertex [lindex [$pin vertices] 0]
@@ -27,24 +31,6 @@ proc arrival {pin {corner slow}} {
   }
   $paths finish
   return $latest
-}
-
-proc retime {} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-
-proc sink_pin {inst} {
-  foreach pin [get_pins -of_objects $inst] {
-    if {[get_property $pin is_register_clock]} {
-      return $pin
-    }
-  }
-  return ""
-}
-
-proc odb_pin {pin} {
-  return [sta::sta_to_db_pin $pin]
 }
 
 proc driver_of {net} {
@@ -65,187 +51,257 @@ proc pin_named {inst name} {
   return ""
 }
 
-# Puts a cell of the master between a pin and its net, at the pin.
-set inserted 0
-proc insert_before {iterm master} {
-  global block inserted
-  set net [$iterm getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_trim_$inserted"]
-  set new_net [odb::dbNet_create $block "clock_trim_net_$inserted"]
-  $new_net setSigType CLOCK
-  lassign [[$iterm getInst] getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  [pin_named $cell A] connect $net
-  [pin_named $cell X] connect $new_net
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc is_gate {inst} {
+  return [string match *lgcp* [[$inst getMaster] getName]]
+}
+
+# TREE NETS
+# The buffered nets of the tree above the clock gates, with the place and
+# the arrival of their driver. A pin that has to move joins the one whose
+# arrival suits it best.
+proc map_tree {} {
+  global block tree
+  retime
+  set tree {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "" || [is_gate [$driver getInst]]} {
+      continue
+    }
+    set above $driver
+    while {$above ne "" && ![is_gate [$above getInst]]} {
+      set input [pin_named [$above getInst] A]
+      if {$input eq "" || [llength [[$input getNet] getBTerms]] > 0} {
+        break
+      }
+      set above [driver_of [$input getNet]]
+    }
+    if {$above ne "" && [is_gate [$above getInst]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set output [sta_pin $driver]
+    set slow [arrival $output slow]
+    set fast [arrival $output fast]
+    if {$slow ne "" && $fast ne ""} {
+      dict set tree [$net getName] [list $net $x $y $slow $fast [expr {[llength [$net getITerms]] - 1}]]
+    }
+  }
+}
+
+# Moves a pin to the tree net whose arrival falls inside the window at both
+# corners, as near to the pin as possible, and takes away the buffers that
+# drive nothing any more. Returns whether it moved.
+proc move_pin {iterm slow_window fast_window} {
+  global tree block
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 900000
+  dict for {name entry} $tree {
+    lassign $entry net net_x net_y slow fast sinks
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$sinks >= 8 || $distance >= $best_distance || $net eq [$iterm getNet]
+        || [[driver_of $net] getInst] eq [$iterm getInst]} {
+      continue
+    }
+    if {$slow + 0.02 < [lindex $slow_window 0] || $slow + 0.02 > [lindex $slow_window 1]
+        || $fast + 0.01 < [lindex $fast_window 0] || $fast + 0.01 > [lindex $fast_window 1]} {
+      continue
+    }
+    set best $name
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set old [$iterm getNet]
+  set net [lindex [dict get $tree $best] 0]
   $iterm disconnect
-  $iterm connect $new_net
-  incr inserted
-}
-
-# EARLY BRANCHES
-# Branches whose flops all arrive more than 0.32 ns before the latest sink
-# get buffers in front of their clock gate or leaf buffer. That keeps the
-# skew inside the limit without moving the latest sinks.
-proc branch_times {pins} {
-  return [lmap pin $pins {arrival $pin}]
-}
-
-retime
-set latest 0.0
-set branches {}
-foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-  set master [get_name [[$pin instance] cell]]
-  if {[string match *lgcp* $master] || [string match RM_* $master] || [arrival $pin] eq ""} {
-    continue
-  }
-  set latest [expr {max($latest, [arrival $pin])}]
-
-  # The branch is the nearest clock gate above the flop, or else its leaf
-  # buffer.
-  set leaf [driver_of [[odb_pin $pin] getNet]]
-  set branch $leaf
-  while {$branch ne "" && ![string match *lgcp* [[[$branch getInst] getMaster] getName]]} {
-    set input [pin_named [$branch getInst] A]
-    set branch [expr {$input eq "" || [llength [[$input getNet] getBTerms]] > 0 ? "" : [driver_of [$input getNet]]}]
-  }
-  if {$branch eq ""} {
-    set branch $leaf
-  }
-  dict lappend branches [[$branch getInst] getName] $pin
-}
-set floor [expr {$latest - 0.32}]
-set delayed 0
-dict for {name pins} $branches {
-  set inst [$block findInst $name]
-  set input [pin_named $inst [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-  set times [branch_times $pins]
-  for {set step 0} {$step < 8} {incr step} {
-    if {[tcl::mathfunc::min {*}$times] >= $floor || [tcl::mathfunc::max {*}$times] > $latest - 0.12} {
+  $iterm connect $net
+  dict set tree $best [lreplace [dict get $tree $best] 5 5 [expr {[lindex [dict get $tree $best] 5] + 1}]]
+  while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+    set driver [lindex [$old getITerms] 0]
+    set input [pin_named [$driver getInst] A]
+    set above [expr {$input eq "" ? "" : [$input getNet]}]
+    dict unset tree [$old getName]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $old
+    if {$above eq ""} {
       break
     }
-    insert_before $input sg13g2_buf_2
-    incr delayed
-    retime
-    set times [branch_times $pins]
+    set old $above
   }
+  return 1
 }
-# How much later than the SRAM clock pin its flops arrive, least and most,
-# over the slow and the fast corner.
-proc sram_lead {partner_pins clock_pin} {
-  set leads {}
-  foreach corner {slow fast} {
-    set sram [arrival $clock_pin $corner]
-    foreach pin $partner_pins {
-      lappend leads [expr {[arrival $pin $corner] - $sram}]
+
+# EARLY AND LATE BRANCHES
+# A branch is a clock gate and its flops, or else a leaf buffer and its
+# flops. Branches whose flops arrive more than 0.3 ns before the latest
+# flop join a later tree net, and branches that hold the latest flops an
+# earlier one, so that the flops span less than 0.35 ns at the slow corner.
+proc branches {} {
+  global clock
+  set found {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [$pin instance]
+    set master [get_name [$inst cell]]
+    if {[string match *lgcp* $master] || [string match RM_* $master]} {
+      continue
+    }
+    set leaf [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+    set branch $leaf
+    while {$branch ne "" && ![is_gate [$branch getInst]]} {
+      set input [pin_named [$branch getInst] A]
+      set branch [expr {$input eq "" || [llength [[$input getNet] getBTerms]] > 0 ? "" : [driver_of [$input getNet]]}]
+    }
+    if {$branch eq ""} {
+      set branch $leaf
+    }
+    dict lappend found [[$branch getInst] getName] $pin
+  }
+  return $found
+}
+
+# A leaf buffer drives clock pins only. A buffer that also drives others
+# heads part of the tree and stays where it is.
+proc drives_flops_only {inst} {
+  foreach iterm [[[driver_of_inst $inst] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      return 0
     }
   }
-  return [list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  return 1
+}
+
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+  map_tree
+  set groups [branches]
+  set times {}
+  dict for {name pins} $groups {
+    dict set times $name [lmap pin $pins {arrival $pin slow}]
+  }
+  set all [concat {*}[dict values $times]]
+  set latest [tcl::mathfunc::max {*}$all]
+  set earliest [tcl::mathfunc::min {*}$all]
+  set floor [expr {$latest - 0.3}]
+  set moved 0
+  dict for {name values} $times {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    if {$low >= $floor && $high <= $latest - 0.05} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [pin_named $inst [expr {[is_gate $inst] ? "CLK" : "A"}]]
+    if {[llength [[$input getNet] getBTerms]] > 0 || ![is_gate $inst] && ![drives_flops_only $inst]} {
+      continue
+    }
+    set at [arrival [sta_pin $input] slow]
+    set window [list [expr {$at + $floor - $low}] [expr {$at + $latest - 0.05 - $high}]]
+    if {[lindex $window 0] > [lindex $window 1]} {
+      continue
+    }
+    if {$low < $floor || $high > $latest - 0.02} {
+      incr moved [move_pin $input $window {0.0 100.0}]
+    }
+  }
+  puts [format "Clock trim, pass %d: flops from %.3f to %.3f ns at the slow corner, %d branches moved" $pass $earliest $latest $moved]
 }
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin should lead the flops that launch into its port and
-# capture from it by 0.03 to 0.4 ns, inside the 0 to 0.5 ns of the
-# specification. A pin that lags moves up its branch of the tree, one buffer
-# at a time, and a pin that leads too far gets a small buffer in front.
-retime
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach clock_iterm [$inst getITerms] {
-    set port_name [[$clock_iterm getMTerm] getName]
-    if {$port_name ni {A_CLK B_CLK}} {
+# capture from it by 0.02 to 0.45 ns at both corners, inside the 0 to 0.5
+# ns of the specification. It joins the tree net that gives it that lead.
+proc sram_partners {inst port_name} {
+  set port [string index $port_name 0]
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[string index $name 0] ne $port || $name eq $port_name || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set port [string index $port_name 0]
-    set inputs {}
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-      set name [[$iterm getMTerm] getName]
-      if {[string index $name 0] ne $port || $name eq $port_name || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set pin [get_pins [$inst getName]/$name]
-      if {[$iterm getIoType] eq "INPUT"} {
-        lappend inputs $pin
-      } else {
-        lappend outputs $pin
-      }
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend inputs [sta_pin $iterm]
+    } else {
+      lappend outputs [sta_pin $iterm]
     }
-    set partners {}
-    if {[llength $inputs] > 0} {
-      foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-        if {![get_property $start is_port]} {
-          lappend partners [$start instance]
-        }
-      }
-    }
-    if {[llength $outputs] > 0} {
-      foreach end [get_fanout -from $outputs -endpoints_only -flat] {
-        if {![get_property $end is_port]} {
-          lappend partners [$end instance]
-        }
-      }
-    }
-    set partner_pins {}
-    foreach partner [lsort -unique $partners] {
-      set pin [sink_pin $partner]
-      if {$pin ne "" && ![string match RM_* [get_name [$partner cell]]]} {
-        lappend partner_pins $pin
-      }
-    }
-    set clock_pin [get_pins [$inst getName]/$port_name]
-
-    for {set step 0} {$step < 8} {incr step} {
-      lassign [sram_lead $partner_pins $clock_pin] low high
-      if {$low >= 0.03 && $high <= 0.4 || $high - $low > 0.37 && $low >= 0.0 && $high <= 0.45} {
-        break
-      }
-      if {$low < 0.03} {
-        # Up to the next net above with room for one more sink, below the
-        # root and any clock gate.
-        set below [$clock_iterm getNet]
-        set above $below
-        while {1} {
-          set driver [driver_of $above]
-          if {$driver eq "" || [string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
-            set above ""
-            break
-          }
-          set above [[pin_named [$driver getInst] A] getNet]
-          if {[llength [$above getBTerms]] > 0} {
-            set above ""
-            break
-          }
-          if {[llength [$above getITerms]] <= 8} {
-            break
-          }
-        }
-        if {$above eq ""} {
-          break
-        }
-        set driver [driver_of $below]
-        $clock_iterm disconnect
-        $clock_iterm connect $above
-        if {[llength [$below getITerms]] == 1} {
-          set buffer [$driver getInst]
-          odb::dbInst_destroy $buffer
-          odb::dbNet_destroy $below
-        }
-      } else {
-        insert_before $clock_iterm sg13g2_buf_1
-      }
-      incr moved
-      retime
-    }
-    lassign [sram_lead $partner_pins $clock_pin] low high
-    puts [format "SRAM clock %s/%s: its flops follow by %.3f to %.3f ns" [$inst getName] $port_name $low $high]
   }
+  set partners {}
+  if {[llength $inputs] > 0} {
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {![get_property $start is_port]} {
+        lappend partners [$start instance]
+      }
+    }
+  }
+  if {[llength $outputs] > 0} {
+    foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+      if {![get_property $end is_port]} {
+        lappend partners [$end instance]
+      }
+    }
+  }
+  set pins {}
+  foreach partner [lsort -unique $partners] {
+    if {[string match RM_* [get_name [$partner cell]]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $partner] {
+      if {[get_property $pin is_register_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
 }
 
-puts "Clock trim: $moved SRAM steps, $delayed buffers on early branches, latest sink at [format %.3f $latest] ns"
+for {set pass 0} {$pass < 2} {incr pass} {
+  map_tree
+  set misses {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach port_name {A_CLK B_CLK} {
+      set clock_iterm [pin_named $inst $port_name]
+      if {$clock_iterm eq "" || [$clock_iterm getNet] eq "NULL"} {
+        continue
+      }
+      set partners [sram_partners $inst $port_name]
+      set windows {}
+      set fits 1
+      foreach corner {slow fast} {
+        set times [lmap pin $partners {arrival $pin $corner}]
+        set sram [arrival [sta_pin $clock_iterm] $corner]
+        set first [tcl::mathfunc::min {*}$times]
+        set last [tcl::mathfunc::max {*}$times]
+        if {$first - $sram < 0.02 || $last - $sram > 0.45} {
+          set fits 0
+        }
+        dict set windows $corner [list [expr {$last - 0.45}] [expr {$first - 0.02}]]
+      }
+      if {!$fits && ![move_pin $clock_iterm [dict get $windows slow] [dict get $windows fast]]} {
+        lappend misses "[$inst getName]/$port_name"
+      }
+    }
+  }
+  puts "Clock trim, pass $pass: SRAM clock pins without a fitting net: [llength $misses] $misses"
+}
 
 # TIMING REPAIR
 global_connect

@@ -46,5 +46,15 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - not routed
      - 429,865
      - 23,390
+   * - Second clock tree (:doc:`cts_second`)
+     - this record's commit
+     - clock tree, tree edits, repair
+     - +0.003
+     - 0.00
+     - +0.05
+     - not converged after 15 min
+     - not routed
+     - 429,865
+     - 23,129
 
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.
