@@ -47,7 +47,7 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 429,865
      - 23,390
    * - Second clock tree (:doc:`cts_second`)
-     - this record's commit
+     - ``921fcf9``
      - clock tree, tree edits, repair
      - +0.003
      - 0.00

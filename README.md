@@ -22,20 +22,21 @@ The picture is the second placement run (commit `4cf82cc`): head table and histo
 | standard cells, placed | about 18,500 (corrected from 31,000) | 21,524 | second placement run, `4cf82cc` |
 | die aspect | 2:1 | 2555.52 x 1277.64 um | second placement run, `4cf82cc` |
 | utilization on the final layout | 53% | 52% as placed (no final layout yet) | second placement run, `4cf82cc` |
-| clk_core insertion delay at the slow corner | at most 3.0 ns | 2.42 ns | first clock tree run, `4cf82cc` |
-| clk_core skew, every corner | at most 0.6 ns | 0.68 slow, 0.47 typical, 0.36 fast | first clock tree run, `4cf82cc` (open) |
-| SRAM clock pins ahead of their flops | 0 to 0.5 ns | bank 3 lags by up to 0.33 ns | first clock tree run, `4cf82cc` (open) |
-| port-register clock arrival | at most 2.5 ns | 2.42 ns | first clock tree run, `4cf82cc` |
+| clk_core insertion delay at the slow corner | at most 3.0 ns | 2.28 ns | second clock tree run, `921fcf9` |
+| clk_core skew, every corner | at most 0.6 ns | 0.54 slow, 0.41 typical, 0.32 fast | second clock tree run, `921fcf9` |
+| SRAM clock pins ahead of their flops | 0 to 0.5 ns | every pin in range | second clock tree run, `921fcf9` |
+| port-register clock arrival | at most 2.5 ns | 2.28 ns | second clock tree run, `921fcf9` |
+| hold after the tree, fast corner | not negative | +0.05 ns (368 hold buffers) | second clock tree run, `921fcf9` |
 | routed layout, DRC, LVS, IR drop, sign-off in func and shift | SIGNOFF PASS | not run | (open) |
 
 The block is not signed off. The figures above come from runs of the commits named; the run records are in `runs/`. The block is one flat level, so its timing is flat already.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model and decoder (`model/`), the RTL (`rtl/`) and the self-checking bench (`tb/`), whose ten runs pass and give both bench figures; coverage and mutants; the return-to-idle proofs of the state machines on RTL and netlist (`formal/`); constraints by mode and the flow through global placement with no overflow and setup met, its floorplan check and the scan shift simulation.
+Closed: the specification and interface (`doc/`), the reference model and decoder (`model/`), the RTL (`rtl/`) and the self-checking bench (`tb/`), whose ten runs pass and give both bench figures; coverage and mutants; the return-to-idle proofs of the state machines on RTL and netlist (`formal/`); constraints by mode and the flow through global placement with no overflow and setup met, its floorplan check and the scan shift simulation; the clock tree with insertion delay, skew, SRAM lead and port-register arrival inside their limits.
 
 Open:
-- the clock tree misses its skew limit at the slow corner and leaves one SRAM clock pin late, and global routing after the tree did not converge (see `runs/cts_first.rst`);
+- global routing after the clock tree does not converge yet (see `runs/cts_first.rst` and `runs/cts_second.rst`), although the tree now meets every clock target;
 - routing, GDS and the full sign-off run in both modes, so the block is not signed off and no final-layout figure exists;
 - clock gates: the ingress, registers, buffer manager, staging, index and egress gate their register groups, but the match search, encoder and packer (about 1,400 flops on the pipeline hold) have none yet;
 - the locked port limits give no budget to scan ports in func and to the functional ports in shift, so those `sdc` items stand in `signoff/pending`;
@@ -51,7 +52,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs and the four-state check. It takes about 13 minutes.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make report` (global route and pictures of the placed block), `make fsm`, `make xcheck`, `make scan_shift`, `make check_floorplan`, and `make cts` with `make clock_report` for the clock tree, which is still being tuned. A stage is redone only when the content of its inputs changes. Results are under `build/`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make report` (global route and pictures of the placed block), `make fsm`, `make xcheck`, `make scan_shift`, `make check_floorplan`, `make cts` with `make clock_report` for the clock tree, and `make route` and `make final` for the stages after it, which do not complete yet. A stage is redone only when the content of its inputs changes. Results are under `build/`.
 
 ## Layout of the repository
 
