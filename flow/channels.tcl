@@ -330,12 +330,14 @@ while {$changed} {
 }
 
 # Buffer places in a band beside a channel end, every other cell width, so
-# that their pins stay reachable. The band grows away from the channel.
+# that their pins stay reachable. The band reaches half a bank above and
+# below the channel, to spread the nets that fan out from it, and grows away
+# from the channel.
 proc band {pair count width toward_west edge} {
   global stacks row_ys row_height bank_height
   lassign [lindex $stacks $pair] left bottom right top
-  set low [expr {$bottom + $bank_height}]
-  set high [expr {$top - $bank_height}]
+  set low [expr {$bottom + $bank_height / 2.0}]
+  set high [expr {$top - $bank_height / 2.0}]
   set band_rows [lmap y $row_ys {expr {$y >= $low - 0.001 && $y + $row_height <= $high + 0.001 ? $y : [continue]}}]
   set per_row [expr {int(ceil(double($count) / [llength $band_rows]))}]
   set places {}
@@ -430,3 +432,59 @@ for {set pair 0} {$pair < 4} {incr pair} {
   puts "Pair $pair: [llength $entries] nets in at its mouth, [llength $exits] out"
 }
 
+# EGRESS STRIP
+# The logic that picks the egress word from the pair words, the bypass and
+# the index and status words is held in the east strip beside the column,
+# with the output flops. Left free, the placer pulls it into the channels
+# between the bypass at the west and the pair words at the east, and the
+# channels overflow. Its cone ends at flops, macros and the mouth buffers.
+set core [$block getCoreArea]
+set strip [odb::dbRegion_create $block egress_strip]
+$strip setRegionType INCLUSIVE
+set strip_left [expr {$core_left + ceil(($column_right + $side - $core_left) / 0.48) * 0.48}]
+odb::dbBox_create $strip [ord::microns_to_dbu $strip_left] [$core yMin] [$core xMax] [$core yMax]
+set egress [odb::dbGroup_create $strip egress]
+
+proc is_sequential {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set cone {}
+set queue {}
+foreach bterm [$block getBTerms] {
+  if {[string match fmt_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    set driver [driver_of_net [$bterm getNet]]
+    if {$driver ne ""} {
+      lappend queue [$driver getInst]
+    }
+  }
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue inst]
+  if {[dict exists $cone [$inst getName]]} {
+    continue
+  }
+  dict set cone [$inst getName] 1
+  $egress addInst $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [is_clock $net] || [is_tie $net]
+        || [[$iterm getMTerm] getName] eq "RESET_B"} {
+      continue
+    }
+    set driver [driver_of_net $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set source [$driver getInst]
+    if {![[$source getMaster] isBlock] && ![is_sequential $source] && ![string match mouth_* [$source getName]]} {
+      lappend queue $source
+    }
+  }
+}
+puts "Egress strip: [dict size $cone] cells held beside the column"

@@ -52,7 +52,7 @@ export KD_MARGIN = 17.5
 export KD_MATCH_CHANNEL = 150
 export KD_BANK_CHANNEL = 80
 export KD_BANK_SIDE = 5
-export KD_PAIR_PASSAGE = 50
+export KD_PAIR_PASSAGE = 70
 export KD_EAST_STRIP = 150
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -89,6 +89,8 @@ export TNS_END_PERCENT = 100
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -93,25 +93,55 @@ proc map_tree {} {
   }
 }
 
+# The nets that an instance drives, directly or through buffers.
+proc downstream {inst} {
+  set found {}
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[dict exists $found [$net getName]]} {
+        continue
+      }
+      dict set found [$net getName] 1
+      foreach sink [$net getITerms] {
+        if {[$sink getIoType] eq "INPUT" && [[$sink getMTerm] getSigType] ne "CLOCK"} {
+          lappend queue [$sink getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Moves a pin to the tree net whose arrival falls inside the window at both
 # corners, as near to the pin as possible, and takes away the buffers that
 # drive nothing any more. Returns whether it moved.
-proc move_pin {iterm slow_window fast_window} {
+proc move_pin {iterm slow_window fast_window {reach 1500}} {
   global tree block
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set below [downstream [$iterm getInst]]
   set best ""
-  set best_distance 900000
+  set best_distance [expr {$reach * 1000}]
   dict for {name entry} $tree {
     lassign $entry net net_x net_y slow fast sinks
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$sinks >= 8 || $distance >= $best_distance || $net eq [$iterm getNet]
-        || [[driver_of $net] getInst] eq [$iterm getInst]} {
+    if {$sinks >= 8 || $distance >= $best_distance || $net eq [$iterm getNet] || [dict exists $below $name]} {
       continue
     }
-    if {$slow + 0.02 < [lindex $slow_window 0] || $slow + 0.02 > [lindex $slow_window 1]
-        || $fast + 0.01 < [lindex $fast_window 0] || $fast + 0.01 > [lindex $fast_window 1]} {
+
+    # The new wire adds about 50 ps a millimetre at the slow corner.
+    set wire [expr {$distance / 1e6}]
+    set slow [expr {$slow + 0.02 + 0.05 * $wire}]
+    set fast [expr {$fast + 0.01 + 0.025 * $wire}]
+    if {$slow < [lindex $slow_window 0] || $slow > [lindex $slow_window 1]
+        || $fast < [lindex $fast_window 0] || $fast > [lindex $fast_window 1]} {
       continue
     }
     set best $name
@@ -142,9 +172,10 @@ proc move_pin {iterm slow_window fast_window} {
 
 # EARLY AND LATE BRANCHES
 # A branch is a clock gate and its flops, or else a leaf buffer and its
-# flops. Branches whose flops arrive more than 0.3 ns before the latest
-# flop join a later tree net, and branches that hold the latest flops an
-# earlier one, so that the flops span less than 0.35 ns at the slow corner.
+# flops. The tree is built without balancing the gated branches, which would
+# put a long delay chain ahead of all other flops. Instead every branch whose
+# flops fall outside 0.15 ns of the median arrival joins the tree net that
+# brings them inside, and a branch that spans more than that is centred.
 proc branches {} {
   global clock
   set found {}
@@ -168,64 +199,64 @@ proc branches {} {
   return $found
 }
 
-# A leaf buffer drives clock pins only. A buffer that also drives others
-# heads part of the tree and stays where it is.
-proc drives_flops_only {inst} {
-  foreach iterm [[[driver_of_inst $inst] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-      return 0
+# A leaf buffer drives clock pins and the tree builder's dummy loads only. A
+# buffer that drives others heads part of the tree and stays where it is.
+proc is_leaf {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink getIoType] eq "INPUT" && [[$sink getMTerm] getSigType] ne "CLOCK"
+          && ![string match clkload* [[$sink getInst] getName]]} {
+        return 0
+      }
     }
   }
   return 1
 }
 
-proc driver_of_inst {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-}
-
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < 4} {incr pass} {
   map_tree
   set groups [branches]
   set times {}
   dict for {name pins} $groups {
     dict set times $name [lmap pin $pins {arrival $pin slow}]
   }
-  set all [concat {*}[dict values $times]]
-  set latest [tcl::mathfunc::max {*}$all]
-  set earliest [tcl::mathfunc::min {*}$all]
-  set floor [expr {$latest - 0.3}]
+  set all [lsort -real [concat {*}[dict values $times]]]
+  set middle [lindex $all [expr {[llength $all] / 2}]]
+  set low_limit [expr {$middle - 0.15}]
+  set high_limit [expr {$middle + 0.15}]
   set moved 0
   dict for {name values} $times {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
-    if {$low >= $floor && $high <= $latest - 0.05} {
+    if {$low >= $low_limit && $high <= $high_limit} {
       continue
     }
     set inst [$block findInst $name]
     set input [pin_named $inst [expr {[is_gate $inst] ? "CLK" : "A"}]]
-    if {[llength [[$input getNet] getBTerms]] > 0 || ![is_gate $inst] && ![drives_flops_only $inst]} {
+    if {[llength [[$input getNet] getBTerms]] > 0 || ![is_gate $inst] && ![is_leaf $inst]} {
       continue
     }
     set at [arrival [sta_pin $input] slow]
-    set window [list [expr {$at + $floor - $low}] [expr {$at + $latest - 0.05 - $high}]]
+    set window [list [expr {$at + $low_limit - $low}] [expr {$at + $high_limit - $high}]]
     if {[lindex $window 0] > [lindex $window 1]} {
-      continue
+      set shift [expr {$middle - ($low + $high) / 2.0}]
+      set window [list [expr {$at + $shift - 0.05}] [expr {$at + $shift + 0.05}]]
     }
-    if {$low < $floor || $high > $latest - 0.02} {
-      incr moved [move_pin $input $window {0.0 100.0}]
-    }
+    incr moved [move_pin $input $window {0.0 100.0}]
   }
-  puts [format "Clock trim, pass %d: flops from %.3f to %.3f ns at the slow corner, %d branches moved" $pass $earliest $latest $moved]
+  puts [format "Clock trim, pass %d: flops from %.3f to %.3f ns at the slow corner, median %.3f, %d branches moved" \
+    $pass [lindex $all 0] [lindex $all end] $middle $moved]
 }
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin should lead the flops that launch into its port and
-# capture from it by 0.02 to 0.45 ns at both corners, inside the 0 to 0.5
-# ns of the specification. It joins the tree net that gives it that lead.
+# capture from it by 0.04 to 0.35 ns at both corners (0.06 at the fast one,
+# whose wire estimate is rougher), inside the 0 to 0.5 ns of the
+# specification and close enough to keep the skew. It joins the tree net
+# that gives it that lead.
 proc sram_partners {inst port_name} {
   set port [string index $port_name 0]
   set inputs {}
@@ -270,7 +301,7 @@ proc sram_partners {inst port_name} {
   return $pins
 }
 
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < 4} {incr pass} {
   map_tree
   set misses {}
   foreach inst [$block getInsts] {
@@ -290,17 +321,27 @@ for {set pass 0} {$pass < 2} {incr pass} {
         set sram [arrival [sta_pin $clock_iterm] $corner]
         set first [tcl::mathfunc::min {*}$times]
         set last [tcl::mathfunc::max {*}$times]
-        if {$first - $sram < 0.02 || $last - $sram > 0.45} {
+        set margin [expr {$corner eq "fast" ? 0.06 : 0.04}]
+        if {$first - $sram < $margin || $last - $sram > 0.35} {
           set fits 0
         }
-        dict set windows $corner [list [expr {$last - 0.45}] [expr {$first - 0.02}]]
+        dict set windows $corner [list [expr {$last - 0.35}] [expr {$first - $margin}]]
       }
-      if {!$fits && ![move_pin $clock_iterm [dict get $windows slow] [dict get $windows fast]]} {
+      if {$fits} {
+        continue
+      }
+      set slow_window [dict get $windows slow]
+      set fast_window [dict get $windows fast]
+      if {![move_pin $clock_iterm $slow_window $fast_window]} {
+        # Failing a net that fits, the nearest one within 30 ps of it.
+        set slow_window [list [expr {[lindex $slow_window 0] - 0.03}] [expr {[lindex $slow_window 1] + 0.03}]]
+        set fast_window [list [expr {[lindex $fast_window 0] - 0.03}] [expr {[lindex $fast_window 1] + 0.03}]]
+        move_pin $clock_iterm $slow_window $fast_window
         lappend misses "[$inst getName]/$port_name"
       }
     }
   }
-  puts "Clock trim, pass $pass: SRAM clock pins without a fitting net: [llength $misses] $misses"
+  puts "Clock trim, pass $pass: [llength $misses] SRAM clock pins without a fitting net"
 }
 
 # TIMING REPAIR
