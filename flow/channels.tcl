@@ -433,11 +433,12 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # EGRESS STRIP
-# The logic that picks the egress word from the pair words, the bypass and
-# the index and status words is held in the east strip beside the column,
-# with the output flops. Left free, the placer pulls it into the channels
-# between the bypass at the west and the pair words at the east, and the
-# channels overflow. Its cone ends at flops, macros and the mouth buffers.
+# The egress registers, the status queue among them, and the logic that picks
+# the egress word from the pair words, the bypass and the index and status
+# words are held in the east strip beside the column. Left free, the placer
+# pulls them into the channels between the bypass at the west and the pair
+# words at the east, and the channels overflow. The cone of each register
+# ends at flops, macros and the mouth buffers.
 set core [$block getCoreArea]
 set strip [odb::dbRegion_create $block egress_strip]
 $strip setRegionType INCLUSIVE
@@ -456,6 +457,11 @@ proc is_sequential {inst} {
 
 set cone {}
 set queue {}
+foreach inst [$block getInsts] {
+  if {[string match u_egress.* [$inst getName]]} {
+    lappend queue $inst
+  }
+}
 foreach bterm [$block getBTerms] {
   if {[string match fmt_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
     set driver [driver_of_net [$bterm getNet]]

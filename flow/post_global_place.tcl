@@ -1,5 +1,16 @@
 set block [ord::get_db_block]
 
+# EGRESS STRIP
+# The strip only guides global placement. The detailed placer would keep
+# every cell outside the group out of it, port, repair, tree and hold
+# buffers too, so the group is taken apart once the cells are in place.
+set egress [$block findGroup egress]
+foreach inst [$egress getInsts] {
+  $egress removeInst $inst
+}
+odb::dbGroup_destroy $egress
+odb::dbRegion_destroy [$block findRegion egress_strip]
+
 # RESET TIES
 # The flops without a reset share the tie that synthesis gave them until
 # now. Neighbours are taken in strips of 40 um from west to east and north
