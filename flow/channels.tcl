@@ -432,6 +432,27 @@ for {set pair 0} {$pair < 4} {incr pair} {
   puts "Pair $pair: [llength $entries] nets in at its mouth, [llength $exits] out"
 }
 
+# PAIR CHANNELS
+# A pair's own read and write logic, its capture flops and mux among them, is
+# marked with its pair, and drawn into its channel after global placement.
+# Left free, the placer pulls part of it to the far side of a bank, and its
+# wires cross the macro. A placement region per channel made the placer
+# diverge (GPL-0305).
+set marked {0 0 1 0 2 0 3 0}
+foreach labels [list $reads $writes] {
+  dict for {name label} $labels {
+    set inst [$block findInst $name]
+    if {$label in {0 1 2 3} && [$inst getPlacementStatus] ni {FIRM LOCKED}
+        && [odb::dbIntProperty_find $inst kd_pair] eq "NULL"} {
+      odb::dbIntProperty_create $inst kd_pair $label
+      dict incr marked $label
+    }
+  }
+}
+dict for {pair count} $marked {
+  puts "Pair $pair: $count cells of its own"
+}
+
 # EGRESS STRIP
 # The egress registers, the status queue among them, and the logic that picks
 # the egress word from the pair words, the bypass and the index and status

@@ -11,10 +11,47 @@ foreach inst [$egress getInsts] {
 odb::dbGroup_destroy $egress
 odb::dbRegion_destroy [$block findRegion egress_strip]
 
+# PAIR CHANNELS
+# Each cell of a pair's own logic that the placer left outside the pair's
+# channel moves to the nearest point inside it, a row in from its edges.
+# The detailed placer then spreads them.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    lappend banks [$inst getName]
+  }
+}
+set banks [lsort -dictionary $banks]
+set channels {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set upper [[$block findInst [lindex $banks [expr {2 * $pair}]]] getBBox]
+  set lower [[$block findInst [lindex $banks [expr {2 * $pair + 1}]]] getBBox]
+  set margin [ord::microns_to_dbu 4.0]
+  dict set channels $pair [list [expr {[$lower xMin] + $margin}] [expr {[$lower yMax] + $margin}] \
+    [expr {[$upper xMax] - $margin}] [expr {[$upper yMin] - $margin}]]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set property [odb::dbIntProperty_find $inst kd_pair]
+  if {$property eq "NULL"} {
+    continue
+  }
+  lassign [dict get $channels [$property getValue]] left bottom right top
+  lassign [$inst getLocation] x y
+  set new_x [expr {min(max($x, $left), $right - [[$inst getMaster] getWidth])}]
+  set new_y [expr {min(max($y, $bottom), $top - [[$inst getMaster] getHeight])}]
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+}
+puts "Pair channels: $moved cells drawn in"
+
 # RESET TIES
 # The flops without a reset share the tie that synthesis gave them until
 # now. Neighbours are taken in strips of 40 um from west to east and north
-# to south, and every eight of them get a tie of their own in their middle.
+# to south, and up to eight of them within 40 um of each other get a tie of
+# their own in their middle, so that no tie net crosses a macro.
 set strip 40.0
 set tie_count 0
 foreach tie [$block getInsts] {
@@ -41,7 +78,9 @@ foreach tie [$block getInsts] {
   while {[llength $loads] > 0} {
     set column [lindex $loads 0 0]
     set group {}
-    while {[llength $group] < 8 && [llength $loads] > 0 && [lindex $loads 0 0] == $column} {
+    set top [lindex $loads 0 1]
+    while {[llength $group] < 8 && [llength $loads] > 0 && [lindex $loads 0 0] == $column
+           && $top - [lindex $loads 0 1] <= $strip} {
       lappend group [lindex $loads 0]
       set loads [lrange $loads 1 end]
     }
