@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
@@ -122,7 +123,7 @@ clean:
 	rm -rf $(WORK)
 
 # OWN CHECKS
-.PHONY: fsm test_fsm scan_shift test_scan_shift xcheck test_xcheck
+.PHONY: fsm test_fsm scan_shift test_scan_shift xcheck test_xcheck check_layout test_check_layout signoff power_sources
 
 fsm:
 	bash formal/run_fsm.sh
@@ -136,8 +137,11 @@ test_fsm:
 		echo "fsm_default_holds: the check could not run"; exit 1; \
 	fi
 
+# The scan shift runs on the final netlist once there is one.
+SCAN_ODB ?= $(if $(wildcard $(RESULTS)/6_final.odb),$(RESULTS)/6_final.odb,$(RESULTS)/3_place.odb)
+
 scan_shift: place
-	python3 scripts/scan_shift.py --odb $(RESULTS)/3_place.odb
+	python3 scripts/scan_shift.py --odb $(SCAN_ODB)
 
 test_scan_shift: place
 	@for test in tests/cases/scan_shift_*.tcl; do \
@@ -163,3 +167,45 @@ test_xcheck:
 			echo "$$case: the check missed the damage"; exit 1; \
 		fi; \
 	done
+
+# FINAL LAYOUT CHECK
+# The floorplan check on the final database, and the GDS kept off TopMetal2.
+check_layout: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout LAYOUT_ODB=6_final.odb
+	$(PYTHON_EXE) scripts/check_gds.py --gds $(RESULTS)/6_final.gds
+
+test_check_layout: final
+	@for test in tests/cases/check_layout_*.tcl; do \
+		case=$$(basename $$test .tcl); \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$$case \
+			LAYOUT_ODB=6_final.odb DAMAGE=$(CURDIR)/$$test > /dev/null 2>&1; \
+		if grep -q "^FAIL  $${case#check_layout_} " $(WORK)/logs/$$case.log; then \
+			echo "$$case: fails as it should"; \
+		else \
+			echo "$$case: the check missed the damage"; exit 1; \
+		fi; \
+	done
+	@mkdir -p build
+	@$(PYTHON_EXE) scripts/check_gds.py --gds $(RESULTS)/6_final.gds \
+		--damage tests/cases/check_gds_top_metal2.py > build/check_gds_top_metal2.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q "^FAIL  top_metal2_gds .* on TopMetal2" build/check_gds_top_metal2.log; then \
+		echo "check_gds_top_metal2: fails as it should"; \
+	else \
+		echo "check_gds_top_metal2: the check missed the damage"; exit 1; \
+	fi
+
+# SIGN-OFF
+# Builds every view to GDS, then runs the sign-off command in both modes and
+# the own checks on the final layout. RECORD=--record renews runs/signoff.csv.
+SIGNOFF_FULL ?= $(CURDIR)/build/signoff-full
+
+signoff: final
+	signoff run signoff/kediri_dce.toml --out $(SIGNOFF_FULL) $(RECORD)
+	$(MAKE) check_layout test_check_layout clock_report test_clock_report scan_shift test_scan_shift
+	$(MAKE) fsm test_fsm xcheck test_xcheck
+
+# FEED POINTS
+# Writes the feed points that the [power] table of the sign-off configuration
+# holds, from the floorplan's straps.
+power_sources: floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/power_sources.tcl RUN_LOG_NAME_STEM=power_sources POWER_SOURCES=$(WORK)/power_sources.toml

@@ -1,6 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DESIGN_DIR)/scan_trace.tcl
-load_design 3_place.odb 3_place.sdc
+set layout [expr {[info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : "3_place.odb"}]
+load_design $layout [file rootname $layout].sdc
+
+# The placed layout forecasts the growth from the tree and repair cells. Every
+# later layout is measured as it is, and what sign-off checks on the final
+# layout is left to it there.
+set placed [string match 3_* $layout]
 
 # A test case damages the layout in memory before the checks.
 if {[info exists ::env(DAMAGE)]} {
@@ -18,6 +24,10 @@ proc check {name ok detail} {
     puts [format "FAIL  %-22s %s" $name $detail]
     incr failures
   }
+}
+
+proc left_to_signoff {name} {
+  puts [format "skip  %-22s left to sign-off on the final layout" $name]
 }
 
 proc um {value} {
@@ -69,9 +79,11 @@ foreach margin $margins {
 }
 check core_margin $margins_ok "[lmap margin $margins {format %.2f $margin}] um for the ring"
 
+# Fill and decap cells (LEF class CORE SPACER) don't count. The kit needs no taps.
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set cell_area 0.0
 set macro_area 0.0
+set spacers 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -79,15 +91,23 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     dict lappend macros [$master getName] $inst
-  } elseif {![$master isFiller]} {
+  } elseif {[$master isFiller]} {
+    incr spacers
+  } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set forecast [expr {100.0 * ($::env(KD_CELL_GROWTH) * $cell_area + $macro_area) / $core_area}]
+set measured [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [expr {100.0 * $::env(KD_UTILIZATION)}]
-check utilization [near $forecast $target 2.0] \
-  [format "%.1f%% placed, %.1f%% with %.1f times the cells, target %.0f%%" $placed $forecast $::env(KD_CELL_GROWTH) $target]
+if {$placed} {
+  set forecast [expr {100.0 * ($::env(KD_CELL_GROWTH) * $cell_area + $macro_area) / $core_area}]
+  check utilization [near $forecast $target 2.0] \
+    [format "%.1f%% placed, %.1f%% with %.1f times the cells, target %.0f%%" $measured $forecast $::env(KD_CELL_GROWTH) $target]
+} else {
+  check utilization [near $measured $target 2.0] \
+    [format "%.1f%% measured on %s without %d fill and decap cells, no growth forecast, target %.0f%%" \
+       $measured $layout $spacers $target]
+}
 
 # MACROS
 proc sorted {macros master} {
@@ -105,32 +125,36 @@ check macro_count [expr {[llength $head] == 1 && [llength $histories] == 2 && [l
   "[llength $head] head, [llength $histories] history, [llength $banks] bank, [llength $indexes] index"
 
 set all_macros [concat $head $histories $banks $indexes]
-set legal 1
-set grid [[ord::get_db_tech] getManufacturingGrid]
-foreach inst $all_macros {
-  lassign [box $inst] left bottom right top
-  set status [$inst getPlacementStatus]
-  set origin [$inst getLocation]
-  if {$status ni {FIRM LOCKED COVER} || $left < $core_left || $bottom < $core_bottom || $right > $core_right || $top > $core_top
-      || [lindex $origin 0] % $grid != 0 || [lindex $origin 1] % $grid != 0} {
-    set legal 0
-    puts "      [$inst getName] $status at $left $bottom"
-  }
-}
-foreach first $all_macros {
-  foreach second $all_macros {
-    if {$first eq $second} {
-      continue
-    }
-    lassign [box $first] l1 b1 r1 t1
-    lassign [box $second] l2 b2 r2 t2
-    if {$l1 < $r2 - 0.001 && $l2 < $r1 - 0.001 && $b1 < $t2 - 0.001 && $b2 < $t1 - 0.001} {
+if {$placed} {
+  set legal 1
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  foreach inst $all_macros {
+    lassign [box $inst] left bottom right top
+    set status [$inst getPlacementStatus]
+    set origin [$inst getLocation]
+    if {$status ni {FIRM LOCKED COVER} || $left < $core_left || $bottom < $core_bottom || $right > $core_right || $top > $core_top
+        || [lindex $origin 0] % $grid != 0 || [lindex $origin 1] % $grid != 0} {
       set legal 0
-      puts "      [$first getName] overlaps [$second getName]"
+      puts "      [$inst getName] $status at $left $bottom"
     }
   }
+  foreach first $all_macros {
+    foreach second $all_macros {
+      if {$first eq $second} {
+        continue
+      }
+      lassign [box $first] l1 b1 r1 t1
+      lassign [box $second] l2 b2 r2 t2
+      if {$l1 < $r2 - 0.001 && $l2 < $r1 - 0.001 && $b1 < $t2 - 0.001 && $b2 < $t1 - 0.001} {
+        set legal 0
+        puts "      [$first getName] overlaps [$second getName]"
+      }
+    }
+  }
+  check macro_legal $legal "fixed, inside the core, on the grid, no overlap"
+} else {
+  left_to_signoff macro_legal
 }
-check macro_legal $legal "fixed, inside the core, on the grid, no overlap"
 
 # R0 faces south and MX north, since the SRAM pins lie on the bottom edge.
 set orientations [lmap inst [concat $head $histories $indexes $banks] {$inst getOrient}]
@@ -175,11 +199,11 @@ if {[llength $head] == 1 && [llength $histories] == 2 && [llength $banks] == 8 &
         set pairs_ok 0
       }
       set previous_bottom [lindex $lower 1]
-    } elseif {[lindex $upper 2] > $column_left - $::env(KD_BANK_SIDE) + 0.01} {
+    } elseif {[lindex $upper 2] > $column_left - $::env(KD_PAIR_PASSAGE) + 0.5} {
       set pairs_ok 0
     }
   }
-  check bank_pairs $pairs_ok "face to face, back to back in the column, channels $widths um"
+  check bank_pairs $pairs_ok "face to face, back to back in the column or $::env(KD_PAIR_PASSAGE) um off it, channels $widths um"
 
   # KEEP-OUTS
   set strips 0
@@ -196,6 +220,30 @@ if {[llength $head] == 1 && [llength $histories] == 2 && [llength $banks] == 8 &
   }
   check bank_keepout [expr {$strips == 8}] "$strips of 8 blocked strips of $::env(KD_BANK_SIDE) um beside the bank pairs"
 }
+
+# Each constant macro pin has a tie of its own, no further from it than the
+# width of a pair channel. Legalization lines the ties up along the edge, and
+# near the channel mouths up to 51 um from their pin.
+set shared_ties {}
+foreach inst $all_macros {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+      continue
+    }
+    lassign [box $iterm] pin_left pin_bottom
+    lassign [box [$driver getInst]] tie_left tie_bottom
+    if {[llength [$net getITerms]] != 2 || abs($tie_left - $pin_left) + abs($tie_bottom - $pin_bottom) > $::env(KD_BANK_CHANNEL)} {
+      lappend shared_ties "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check macro_ties [expr {[llength $shared_ties] == 0}] \
+  [expr {[llength $shared_ties] ? "[llength $shared_ties] pins without a tie of their own: [join [lrange $shared_ties 0 3] {, }]" : "a tie of its own within $::env(KD_BANK_CHANNEL) um at every constant macro pin"}]
 
 set inside 0
 foreach inst [$block getInsts] {
@@ -215,8 +263,12 @@ foreach inst [$block getInsts] {
   }
 }
 check keepout_empty [expr {$inside == 0}] "$inside cells inside blocked areas"
-set error [catch {check_placement -verbose} message]
-check placement_legal [expr {!$error}] [expr {$error ? $message : "check_placement is clean"}]
+if {$placed} {
+  set error [catch {check_placement -verbose} message]
+  check placement_legal [expr {!$error}] [expr {$error ? $message : "check_placement is clean"}]
+} else {
+  left_to_signoff placement_legal
+}
 
 # PINS BY SIDE
 proc side_of {bterm} {
@@ -301,21 +353,6 @@ if {[llength $banks] == 8 && [llength $indexes] == 2 && [llength $head] == 1} {
 # POWER GRID
 set top_metal2 0
 set supply_pins {}
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia]} {
-        set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
-        set layer [[$via getTopLayer] getName]
-      } else {
-        set layer [[$wire getTechLayer] getName]
-      }
-      if {$layer eq "TopMetal2"} {
-        incr top_metal2
-      }
-    }
-  }
-}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
@@ -329,29 +366,55 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-check top_metal2_empty [expr {$top_metal2 == 0}] "$top_metal2 shapes on TopMetal2"
-check supply_pins [expr {[dict keys $supply_pins] eq "TopMetal1"}] "supply pins on [dict keys $supply_pins]"
-
-set floating 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
-        incr floating
+if {$placed} {
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+          set layer [[$via getTopLayer] getName]
+        } else {
+          set layer [[$wire getTechLayer] getName]
+        }
+        if {$layer eq "TopMetal2"} {
+          incr top_metal2
+        }
       }
     }
   }
+  check top_metal2_empty [expr {$top_metal2 == 0}] "$top_metal2 shapes on TopMetal2"
+} else {
+  left_to_signoff top_metal2_empty
 }
-check supply_connected [expr {$floating == 0}] "$floating supply pins off their net"
-foreach net {VDD VSS} {
-  set error [catch {check_power_grid -net $net} message]
-  check grid_$net [expr {!$error}] [expr {$error ? $message : "every supply pin reaches the grid"}]
+check supply_pins [expr {[dict keys $supply_pins] eq "TopMetal1"}] "supply pins on [dict keys $supply_pins]"
+
+if {$placed} {
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+          incr floating
+        }
+      }
+    }
+  }
+  check supply_connected [expr {$floating == 0}] "$floating supply pins off their net"
+  foreach net {VDD VSS} {
+    set error [catch {check_power_grid -net $net} message]
+    check grid_$net [expr {!$error}] [expr {$error ? $message : "every supply pin reaches the grid"}]
+  }
+} else {
+  left_to_signoff supply_connected
+  left_to_signoff grid_VDD
+  left_to_signoff grid_VSS
 }
 
 # SCAN CHAINS
 # Each chain is traced from its scan input through the scan data pins,
-# buffers included, to its scan output.
+# buffers included, to its scan output. Hold repair puts delay gates on the
+# scan paths after placement, so they are followed like buffers.
 proc follow {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -359,7 +422,7 @@ proc follow {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
+    if {[is_buffer $inst] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
       set loads [concat $loads [follow [[output_pin_of $inst] getNet]]]
     } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend loads $inst
@@ -436,7 +499,7 @@ if {$plain > 0} {
 check scan_chains [expr {[llength $chain_errors] == 0}] \
   [expr {[llength $chain_errors] ? [join [lrange $chain_errors 0 5] "; "] : "lengths $chain_lengths"}]
 
-puts "check_floorplan: $failures failed"
+puts "check_floorplan on $layout: $failures failed"
 if {$failures > 0} {
   exit 1
 }

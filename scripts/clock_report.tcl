@@ -223,6 +223,34 @@ foreach corner $corners {
   }
 }
 
+# LATER REVISION PORT BUDGETS
+# The later revision raises the host and egress delays to 4.2 ns on the same
+# tree. Its budgets are taken from the clock root, not from the mean arrival,
+# as a chip that times its registers from its own root would, so that a late
+# port register shows. Func at the slow corner only.
+if {$mode eq "func"} {
+  set ports [get_ports {host_* fmt_*}]
+  set_input_delay -clock clk_core -max 4.2 [get_ports {host_* fmt_*} -filter "direction == input"]
+  set_output_delay -clock clk_core -max 4.2 [get_ports {host_* fmt_*} -filter "direction == output"]
+  set worst ""
+  foreach port [get_ports {host_* fmt_*}] {
+    set path [find_timing_paths -through $port -path_delay max -corner slow]
+    if {[llength $path] == 0} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name $port]]
+    }
+  }
+  if {$worst eq ""} {
+    check revision_b_ports 0 "no path through the host and egress ports"
+  } else {
+    lassign $worst slack port
+    check revision_b_ports [expr {$slack >= 0.0}] [format "slow: worst setup slack %.3f ns at %s with 4.2 ns port delays from the clock root" $slack $port]
+  }
+}
+
 puts "clock_report: $failures failed"
 if {$failures > 0} {
   exit 1
