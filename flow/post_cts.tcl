@@ -42,6 +42,14 @@ proc driver_of {net} {
   return ""
 }
 
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+}
+
 proc pin_named {inst name} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] eq $name} {
@@ -121,7 +129,7 @@ proc downstream {inst} {
 # Moves a pin to the tree net whose arrival falls inside the window at both
 # corners, as near to the pin as possible, and takes away the buffers that
 # drive nothing any more. Returns whether it moved.
-proc move_pin {iterm slow_window fast_window {reach 1500}} {
+proc move_pin {iterm slow_window fast_window {reach 800}} {
   global tree block
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -169,6 +177,56 @@ proc move_pin {iterm slow_window fast_window {reach 1500}} {
   }
   return 1
 }
+
+# BUFFERS TO THEIR LOADS
+# The builder places a buffer at its branch point, which may lie on a macro,
+# and legalization then puts it on the far side of the macro from its loads.
+# Each tree buffer moves to the middle of its loads, leaves first, and the
+# detailed placer puts it on the nearest free site.
+proc tree_level {inst} {
+  set level 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set next [$sink getInst]
+      if {[$sink getIoType] eq "INPUT" && [string match clkbuf_* [$next getName]]} {
+        set level [expr {max($level, [tree_level $next] + 1)}]
+      }
+    }
+  }
+  return $level
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend tree_buffers [list [tree_level $inst] $inst]
+  }
+}
+set moved 0
+foreach entry [lsort -integer -index 0 $tree_buffers] {
+  set inst [lindex $entry 1]
+  set xs {}
+  set ys {}
+  foreach sink [[[driver_of_inst $inst] getNet] getITerms] {
+    if {[$sink getIoType] eq "INPUT"} {
+      lassign [[$sink getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setLocation $x $y
+  incr moved
+}
+detailed_placement
+puts "Tree buffers: $moved moved to the middle of their loads"
 
 # EARLY AND LATE BRANCHES
 # A branch is a clock gate and its flops, or else a leaf buffer and its
