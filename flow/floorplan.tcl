@@ -108,7 +108,8 @@ set index0_box [put [lindex $indexes 0] $core_left $core_bottom MX]
 if {$column_pairs == 4} {
   set index1_box [put [lindex $indexes 1] [lindex $index0_box 2] $core_bottom MX]
 } else {
-  set index1_box [put [lindex $indexes 1] [expr {$core_right - $index_width}] $core_bottom MX]
+  set index1_x [expr {$core_left + floor(($core_right - $index_width - $core_left) / 0.48) * 0.48}]
+  set index1_box [put [lindex $indexes 1] $index1_x $core_bottom MX]
 }
 foreach pair_box $stacks {
   if {[lindex $pair_box 1] < [lindex $index1_box 3] && [lindex $pair_box 0] < [lindex $index0_box 2]} {
