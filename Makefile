@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds report check_floorplan test_check_floorplan clock_report test_clock_report ci clean
+.PHONY: all synth floorplan place cts grt route final gds report picture check_floorplan test_check_floorplan clock_report test_clock_report ci clean
 
 all: place
 
@@ -72,6 +72,13 @@ final gds: route
 # PLACEMENT REPORT
 report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# LAYOUT PICTURE
+# The routing layers of the final GDS, as committed to runs/.
+PICTURE ?= $(WORK)/final.png
+
+picture: final
+	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.gds $(PICTURE) --width 700
 
 # FLOORPLAN CHECK
 check_floorplan: place

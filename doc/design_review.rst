@@ -126,7 +126,7 @@ Second review
      - The plan lets an output register get its clock at 3.0 ns, 3.15 ns with OCV. Revision B's 4.2 ns output delay and 0.25 ns of uncertainty then leave 0.73 ns for clock-to-output, so a 1.0 ns path that signs off in Revision A fails Revision B by 0.27 ns, and the tree is frozen by then.
      - Serious, held for the plan when the chip times from its clock root
      - The port registers take the early part of the skew window, at most 2.5 ns at the slow corner, which leaves 1.26 ns. The base layout is timed with 4.2 ns output delays before the tree is frozen.
-     - Own clock script (``make clock_report``): 2.28 ns at the slow corner in the second clock tree run. A timing run of the base layout with Revision B's output delays is still open.
+     - Own clock script (``make clock_report``): the port registers' arrival at the slow corner (``port_registers_slow``), and the host and egress ports timed with Revision B's 4.2 ns budgets from the clock root (``revision_b_ports``), which a damage case with eight delay cells ahead of ``fmt_tvalid`` fails. Figures in the runs table.
 
 Architecture changes
 --------------------

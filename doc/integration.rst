@@ -1,7 +1,7 @@
 Kediri-DCE integration notes
 ============================
 
-Kediri-DCE is delivered as one hard block, ``kediri_dce``, with 150 signal pins and its supply on TopMetal1. It sits between the host DMA engine on its west side and the tape formatter on its east side, and the servo controller reads its north pins. The die of the first placement run is 2,532.48 by 1,266.30 um, and the outline is fixed at RTL freeze. Ports and protocols are specified in :doc:`interface`. These notes give what the chip must provide.
+Kediri-DCE is delivered as one hard block, ``kediri_dce``, with 150 signal pins and its supply on TopMetal1. It sits between the host DMA engine on its west side and the tape formatter on its east side, and the servo controller reads its north pins. The die is 2,555.52 by 1,277.64 um, fixed at RTL freeze. Ports and protocols are specified in :doc:`interface`. These notes give what the chip must provide.
 
 For each revision the build gives GDS, LEF, Liberty, the netlist, SPEF and SDC. The LEF view holds the exact pin positions and layers.
 

@@ -50,11 +50,7 @@ proc put {name x y orientation {exact 0}} {
 lassign [size $head] head_width head_height
 lassign [size [lindex $histories 0]] history_width history_height
 set head_box [put $head $core_left [expr {$core_top - $head_height}] R0]
-# History 0 keeps a blocked strip from the head table, since the wells at the
-# two macros' facing edges are closer than the kit's NBL.d and NW.b1 allow
-# when they stand half a site apart.
-set history_x [expr {[lindex $head_box 2] + $::env(KD_BANK_SIDE)}]
-create_blockage -region [list [lindex $head_box 2] [expr {$core_top - $head_height}] $history_x $core_top]
+set history_x [lindex $head_box 2]
 set history0_box [put [lindex $histories 0] $history_x [expr {$core_top - $history_height}] R0]
 set history1_y [expr {[lindex $history0_box 1] - $::env(KD_MATCH_CHANNEL) - $history_height}]
 set history1_box [put [lindex $histories 1] $history_x $history1_y MX]
@@ -101,15 +97,13 @@ set column_right [expr {$column_x + $bank_width}]
 
 # INDEX MACROS, SOUTH EDGE
 # Index 1 abuts index 0 in the south west corner, or, where a bank pair has
-# left the column, stands in the south east corner, which leaves the foot of
-# the column free for the clock and scan pins and the wires around them.
+# left the column, stands under the column against its east side.
 lassign [size [lindex $indexes 0]] index_width index_height
 set index0_box [put [lindex $indexes 0] $core_left $core_bottom MX]
 if {$column_pairs == 4} {
   set index1_box [put [lindex $indexes 1] [lindex $index0_box 2] $core_bottom MX]
 } else {
-  set index1_x [expr {$core_left + floor(($core_right - $index_width - $core_left) / 0.48) * 0.48}]
-  set index1_box [put [lindex $indexes 1] $index1_x $core_bottom MX]
+  set index1_box [put [lindex $indexes 1] [expr {$column_x + $bank_width - $index_width}] $core_bottom MX]
 }
 foreach pair_box $stacks {
   if {[lindex $pair_box 1] < [lindex $index1_box 3] && [lindex $pair_box 0] < [lindex $index0_box 2]} {

@@ -225,63 +225,8 @@ foreach entry [lsort -integer -index 0 $tree_buffers] {
   $inst setLocation $x $y
   incr moved
 }
-
-# FANOUT OF THE TREE
-# The builder gives the root buffer of a gated tree up to 16 loads, over the
-# kit's limit of 8. Such loads are split by place into groups of at most 8,
-# each behind a new buffer of the same kind.
-set splits 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set net [[driver_of_inst $inst] getNet]
-  set loads {}
-  foreach sink [$net getITerms] {
-    if {[$sink getIoType] eq "INPUT"} {
-      lassign [[$sink getInst] getLocation] x y
-      lappend loads [list $x $y $sink]
-    }
-  }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set size [expr {int(ceil([llength $loads] / ceil([llength $loads] / 8.0)))}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set buffer [odb::dbInst_create $block [$inst getMaster] "clksplit_$splits"]
-    set branch [odb::dbNet_create $block "clksplit_net_$splits"]
-    $branch setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-      switch [[$iterm getMTerm] getSigType] {
-        SIGNAL {
-          if {[$iterm getIoType] eq "INPUT"} {
-            $iterm connect $net
-          } else {
-            $iterm connect $branch
-          }
-        }
-      }
-    }
-    set xs {}
-    set ys {}
-    foreach load $group {
-      lassign $load x y sink
-      $sink disconnect
-      $sink connect $branch
-      lappend xs $x
-      lappend ys $y
-    }
-    $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    $buffer setPlacementStatus PLACED
-    incr splits
-  }
-}
-global_connect
 detailed_placement
-puts "Tree buffers: $moved moved to the middle of their loads, $splits added where a buffer had more than 8 loads"
+puts "Tree buffers: $moved moved to the middle of their loads"
 
 # EARLY AND LATE BRANCHES
 # A branch is a clock gate and its flops, or else a leaf buffer and its
@@ -456,13 +401,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   puts "Clock trim, pass $pass: [llength $misses] SRAM clock pins without a fitting net"
 }
-
-# LATER REVISION PORTS
-# Repair times the host and egress outputs with the later revision's 4.2 ns
-# budget counted from the clock root, so that these paths already meet it on
-# the tree that the revision keeps. Sign-off reads the specification's
-# budgets from its own constraints.
-set_output_delay -clock clk_core -max 4.2 [get_ports {host_* fmt_*} -filter "direction == output"]
 
 # TIMING REPAIR
 global_connect

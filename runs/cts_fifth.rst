@@ -29,3 +29,12 @@ The flow's global route after the tree converged with no overflow after its 30 e
     Total          1749560        343069           19.61%             0 /  0 /  0
 
 With only two extra iterations, the quick comparison used for the third and fourth runs, it stood at 2,612 (3,311 in the fourth run, 6,923 in the third).
+
+The route was not usable. The repair after it started from -2.898 ns of setup and -5.878 ns of hold, at the address of bank 6, and we stopped the run in its hold repair. Timing the global route on its own showed the cause::
+
+     6    0.849    0.040    0.084    0.869 ^ clkbuf_4_10_0_clk_core_regs/X (sg13g2_buf_16)
+                   5.024    1.984    2.852 ^ u_staging.gen_bank[6].u_bank.u_macro/A_CLK (RM_IHPSG13_1P_256x64_c2_bm_bist)
+
+The tree net that the trim had given the clock pins of bank 6 and index 1 (half-perimeter 1,091 um) was routed over 5,098 um, west out of the pair 3 channel, up through the match channel and down the east strip, so the bank's clock arrived 2 ns late with a 5 ns slew. It was one of 159 nets routed at more than twice their half-perimeter plus 300 um, most of them around the south end of the column and in the pair channels. The router had reached zero overflow by sending nets around the die. The congestion map of the route shows every pair channel full along its length.
+
+The sixth run widens the channels from 80 to 100 um, moves each tree buffer to the middle of its loads before the trim (the builder had left the capture clock buffers of banks 4 and 5 under bank 5, 180 um from their flops in the channel above it), and lets a pin join a tree net at most 800 um away. On this placement the buffer move alone took the skew to 0.402 ns at the slow corner, 0.264 typical and 0.188 fast, and the hold buffers from 501 to 400.

@@ -56,5 +56,45 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - not routed
      - 429,865
      - 23,129
-
+   * - Third placement and clock tree (:doc:`cts_third`)
+     - ``859c81a``
+     - clock tree, repair; global route studied apart
+     - +0.003 (-0.367 placed)
+     - 0.00
+     - +0.051
+     - 3,576 after 30 extra iterations
+     - not routed
+     - not recorded
+     - not recorded
+   * - Fourth placement and clock tree (:doc:`cts_fourth`)
+     - ``f6a439e``
+     - clock tree, repair; global route studied apart
+     - +0.007
+     - 0.00
+     - +0.050
+     - 3,311 after 2 extra iterations
+     - not routed
+     - not recorded
+     - not recorded
+   * - Fifth placement and clock tree (:doc:`cts_fifth`)
+     - ``ca5443f``
+     - global route, repair; stopped in hold repair
+     - +0.006 (global route)
+     - 0.00
+     - -5.878 at global route (bank 6 clock net detoured)
+     - 0, with 159 nets detoured
+     - not routed
+     - not recorded
+     - not recorded
+   * - Sixth, first routed (:doc:`route_sixth`)
+     - ``adc9ce6``
+     - GDS, full sign-off (fail)
+     - -1.413 (sign-off)
+     - -58.2 (sign-off)
+     - -0.068 (sign-off, fast)
+     - 0
+     - 0 router, 5 DRC markers
+     - 446,422
+     - 134,939 with fill
+{RUN8}
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.
