@@ -96,5 +96,24 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0 router, 5 DRC markers
      - 446,422
      - 134,939 with fill
-{RUN8}
+   * - Seventh (sixth floorplan, outputs repaired against 4.2 ns)
+     - ``adc9ce6`` with the port budget of ``07d85e2``
+     - clock tree; stopped in detailed routing
+     - +0.001
+     - 0.00
+     - +0.050
+     - not recorded
+     - not finished
+     - not recorded
+     - not recorded
+   * - Eighth (:doc:`route_eighth`)
+     - ``0fad48f``
+     - global route, repair; stopped in hold repair
+     - -1.233 (global route, 4.2 ns output budget)
+     - -85.9
+     - -1.680 at global route (bank 4 clock)
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.
