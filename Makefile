@@ -100,10 +100,10 @@ test_check_floorplan: place
 CLOCK_ODB ?= $(if $(wildcard $(RESULTS)/6_final.odb),$(RESULTS)/6_final.odb,$(RESULTS)/4_cts.odb)
 
 clock_report: cts
-	@for mode in func shift; do \
+	@failed=0; for mode in func shift; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$mode \
-			CLOCK_MODE=$$mode CLOCK_ODB=$(CLOCK_ODB) || exit 1; \
-	done
+			CLOCK_MODE=$$mode CLOCK_ODB=$(CLOCK_ODB) || failed=1; \
+	done; exit $$failed
 
 test_clock_report: cts
 	@for test in tests/cases/clock_report_*.tcl; do \

@@ -18,7 +18,7 @@ Fill had been placed before routing, so the diodes found no free site. Fill now 
 Own checks on the final layout
 ------------------------------
 
-``make check_layout`` passes: utilization 53.7% without 111,864 fill cells, die 2555.5 by 1277.6 um (2.000 : 1), pins by side, scan chains of 499 to 500 flops and 27 on clk_servo, and no shape on TopMetal2 in the GDS. ``make scan_shift`` passes on the final netlist (8 chains, 3,525 flops). The clock report with the extracted parasitics misses most of its limits, although the same tree had met them with placement estimates (skew 0.575 ns at the slow corner)::
+``make check_layout`` passes: utilization 53.7% without 111,864 fill cells, die 2555.5 by 1277.6 um (2.000 : 1), pins by side, scan chains of 499 to 500 flops and 27 on clk_servo, and no shape on TopMetal2 in the GDS. ``make scan_shift`` passes on the final netlist (8 chains, 3,525 flops). The clock report with the extracted parasitics, func and shift alike, misses most of its limits, although the same tree had met them with placement estimates (skew 0.575 ns at the slow corner)::
 
     FAIL  insertion_slow         slow: min 1.967, max 3.107, mean 2.493 ns, limit 3.0
     FAIL  skew_slow              slow: 1.140 ns over all sinks, limit 0.6

@@ -95,7 +95,7 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0
      - 0 router, 5 DRC markers
      - 446,422
-     - 134,939 with fill
+     - 24,086 (and 111,864 fill)
    * - Seventh (sixth floorplan, outputs repaired against 4.2 ns)
      - ``adc9ce6`` with the port budget of ``07d85e2``
      - clock tree; stopped in detailed routing
