@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs and the four-state check. It takes about 15 minutes.
+It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs and the four-state check. It takes about 20 minutes.
 
 `make signoff` builds every view from a clean checkout to GDS (about 55 minutes on 8 threads), runs `signoff run signoff/kediri_dce.toml` in both modes (about 32 minutes) and then every own check with its damage tests: `check_layout` (floorplan check on the final database and the GDS check), `clock_report`, `scan_shift`, `fsm` and `xcheck`. `make signoff RECORD=--record` renews `runs/signoff.csv`.
 
