@@ -42,6 +42,8 @@ Sign-off
                        worst clkbuf_0_u_egress.output_clk/X 16 (at most 8)
     OPEN  sdc          the four port-budget items of signoff/pending
 
+With these misses listed in ``signoff/pending``, a second sign-off run on the same layout ended ``SIGNOFF OPEN`` (25 checks passed, drc, slack, clocks, electrical and sdc open), and its figures matched those recorded in ``runs/signoff.csv`` (record check).
+
 The DRC markers lie between the head table and history 0, which stood 0.48 um apart, closer than the wells at their edges allow. The clock misses, most of the setup and slew misses and the recovery miss come from long wires, many of them detoured around the knot at the foot of the column. The tree builder gave the root buffer of each larger gated tree 16 loads. The eighth run acts on each of these; the seventh, which only timed the ports against 4.2 ns during repair on this floorplan, was stopped in detailed routing once these results were in.
 
 .. image:: route_sixth.png
