@@ -53,12 +53,12 @@ First review
      - The head table is never initialized, and after reset a stale way can point at matching bytes. The RTL emits a copy that the model does not, and gate simulation from random memory contents fails.
      - Serious
      - Each bucket counts its valid ways, and all 512 buckets are cleared through port B after every core reset before the links rise.
-     - resets run and window run on the RTL, and ``scripts/xcheck.py``, a four-state run from unknown memory contents. Gate-level runs are open.
+     - resets run and window run on the RTL, ``scripts/xcheck.py``, a four-state run from unknown memory contents, and the sign-off gate-level simulation of the sixth run's final netlist, which passed.
    * - R8
      - With the SRAM clock pin 0.6 ns after its capture flops and a 0.3 ns OCV split, the head-table read slack is -0.04 ns. SRAM input hold is 0.85 to 1.05 ns at the slow corner, and a late SRAM clock adds to it.
      - Serious
      - Every SRAM clock pin arrives 0 to 0.5 ns ahead of the flops around it, inside the 0.6 ns skew. The remaining input hold is fixed with delay cells, which the cell budget allows for.
-     - Own clock script in the first clock tree run, sign-off setup and hold at both corners. Open, no clock tree yet.
+     - Own clock script (``sram_offset``) and sign-off setup and hold at every corner. The sixth run's routed tree gives the history clock pins a lead of up to 0.648 ns at the slow corner, over the 0.5 ns, and sign-off hold misses by 0.068 ns on scan inputs. Open, in ``signoff/pending``.
    * - R9
      - Deciding pass-through only at the end of a held span delays a flushed record by about one cycle per held byte, 30 cycles in the case worked, past the 26-cycle bound.
      - Serious
@@ -68,7 +68,7 @@ First review
      - Four bank pairs with 60 um channels leave about 140 wires at each mouth against about 190 usable tracks, and narrow SRAM channels have failed global route on this kit.
      - Serious
      - 80 um pair channels, with the pairs back to back without halo and about 5 um at the sides. If the outline is too short for the column, the fourth pair leaves it rather than the channels shrinking. As built, the core is too short and the fourth pair stands on the south edge. A mouth carries 84 wires on the west side (write data, and address, enable and write of two banks) and, after C6, 64 read wires on the east side.
-     - Global route of the first placement run, which overflowed by 5,638 with 128 read wires at each east mouth (C6). The next placement run is open.
+     - Global route of the first placement run, which overflowed by 5,638 with 128 read wires at each east mouth (C6). With 80 um channels the fifth run's route after the tree reached zero overflow only by long detours, so the channels are 100 um. The sixth run then routed with no overflow and no detailed-route violation.
    * - R11
      - The locked ``cells`` figure is 62,000 while the plan sizes everything on 31,000 cells.
      - Minor
@@ -78,7 +78,7 @@ First review
      - The outline arithmetic was off (1.78 / 0.53 gives 2,592 by 1,296 um, not 2,560 by 1,280), the stage at which 53% holds was unstated, and the 2:1 ratio was applied to the core instead of the die.
      - Minor
      - Utilization is measured on the final layout. The first outline is sized from 1.2 times the scan netlist's cell area plus the macros, and the die is 2:1 with the core derived from it.
-     - ``scripts/check_floorplan.tcl`` in CI (51.7% as placed in the first placement run). The final figure is open.
+     - ``scripts/check_floorplan.tcl`` in CI (51.7% as placed in the first placement run), and on the final layout through ``make check_layout``: 53.7% in the sixth run.
    * - R13
      - An insertion delay of 3.0 ns can't hold at every corner, since buffer delays halve at the fast corner.
      - Minor
@@ -169,7 +169,7 @@ Architecture changes
      - In the first placement run the read data of both banks of a pair, 128 wires, left each pair channel for one wide mux toward the egress. Global route overflowed by 5,638.
      - Serious
      - Each pair selects its word by a 2:1 mux in its own channel, so 64 wires leave it. The four pair words and the bypass meet in the final selection. Port behaviour is unchanged cycle for cycle.
-     - Global route of the next placement run. Open.
+     - Global route of the second placement run, with no overflow, and the routed sixth run.
    * - C7
      - A lookup reads a bucket on the head table's port A in the cycle in which port B writes the update of the same bucket by the lookup three ahead. The macro has no conflict handling for a read and a write of one address.
      - Serious
