@@ -8,35 +8,35 @@ The picture shows the routing layers (Metal2 to Metal5 and the TopMetal1 straps)
 
 ## Targets and results
 
-The layout figures come from the sixth run, the first routed one (`runs/route_sixth.rst`), and its sign-off run; the bench figures from the same sign-off run. The block is one flat level, so its timing is flat already.
+The layout figures come from the sixth run, the first routed one (`runs/route_sixth.rst`), built from the scripts of commit `adc9ce6` with fill after routing as in `07d85e2`, which are the scripts at the head of this repository; the bench figures come from the same sign-off run. The RTL is unchanged since `307fa3f`. The block is one flat level, so its timing is flat already.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| input bytes per 1,000 cycles | at least 995 | 999 | sign-off bench, sixth run |
-| flush latency, last beat to last word | at most 26 cycles | 22 | sign-off bench, sixth run |
-| RTL lines and branches covered | 90% | passed | sign-off coverage, sixth run |
-| mutants caught | all and control bars | passed (4 survivors listed in the report) | sign-off mutants, sixth run |
+| input bytes per 1,000 cycles | at least 995 | 999 | sign-off bench, sixth run, `adc9ce6` |
+| flush latency, last beat to last word | at most 26 cycles | 22 | sign-off bench, sixth run, `adc9ce6` |
+| RTL lines and branches covered | 90% | passed | sign-off coverage, sixth run, `adc9ce6` |
+| mutants caught | all and control bars | passed (4 survivors listed in the report) | sign-off mutants, sixth run, `adc9ce6` |
 | state machines return to idle, RTL and netlist | every machine | 2 of 2, both levels | `make fsm`, `ee56866` |
 | control outputs known after reset | no X | 0 unknown | `make xcheck`, `ee56866` |
-| scan shift through every chain, final netlist | 8 chains | 8 pass (3,525 flops) | `make scan_shift`, sixth run |
+| scan shift through every chain, final netlist | 8 chains | 8 pass (3,525 flops) | `make scan_shift`, sixth run, `adc9ce6` |
 | setup after placement, func, slow corner | within 5% of the period (-0.42 ns) | +0.003 ns | sixth run, `adc9ce6` |
 | global-route overflow after the tree | 0 | 0 (107 nets detoured) | sixth run, `adc9ce6` |
 | detailed-route violations | 0 | 0 | sixth run, `adc9ce6` |
-| utilization on the final layout | 53% | 53.7% (446,422 um2 of cells, 1,230,327 um2 of macros) | `make check_layout`, sixth run |
-| die aspect | 2:1 | 2555.52 x 1277.64 um | sixth run |
-| pins by side, nothing on TopMetal2, no signal above Metal5 | as planned | pass | `make check_layout`, sign-off routing, sixth run |
-| clk_core insertion delay, slow corner | at most 3.0 ns | 3.107 ns routed (2.417 with placement estimates) | `make clock_report`, sixth run |
-| clk_core skew, every corner | at most 0.6 ns | 1.140 slow, 0.878 typical, 0.704 fast routed (0.575, 0.418, 0.336 estimated) | `make clock_report`, sixth run |
-| SRAM clock pins ahead of their flops | 0 to 0.5 ns | up to 0.648 ns at history 0 and 1, slow corner, routed | `make clock_report`, sixth run |
-| port-register clock arrival | at most 2.5 ns | 2.711 ns routed (2.352 estimated) | `make clock_report`, sixth run |
-| later revision's ports, 4.2 ns from the clock root | met before the tree is frozen | +0.153 ns routed | `make clock_report`, sixth run |
-| setup, every mode and corner | not negative | -1.413 ns (154 endpoints) | sign-off slack, sixth run |
-| hold, every mode and corner | not negative | -0.068 ns (24 endpoints, fast) | sign-off slack, sixth run |
-| recovery | not negative | -0.513 ns (56 reset pins) | sign-off slack, sixth run |
-| IR drop per rail | at most 3% | 0.37% (4.5 mV) | sign-off ir, sixth run |
-| power, sustained workload | reported | 52.4 mW | sign-off power, sixth run |
-| DRC (kit decks), LVS | no marker, clean | DRC: 5 markers (NBL.d, NW.b1); LVS clean | sign-off drc and lvs, sixth run |
-| sign-off in func and shift | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, drc, slack, clocks, electrical and sdc open with every miss in `signoff/pending` | sixth run, `runs/signoff.csv` |
+| utilization on the final layout | 53% | 53.7% (446,422 um2 of cells, 1,230,327 um2 of macros) | `make check_layout`, sixth run, `adc9ce6` |
+| die aspect | 2:1 | 2555.52 x 1277.64 um | sixth run, `adc9ce6` |
+| pins by side, nothing on TopMetal2, no signal above Metal5 | as planned | pass | `make check_layout`, sign-off routing, sixth run, `adc9ce6` |
+| clk_core insertion delay, slow corner | at most 3.0 ns | 3.107 ns routed (2.417 with placement estimates) | `make clock_report`, sixth run, `adc9ce6` |
+| clk_core skew, every corner | at most 0.6 ns | 1.140 slow, 0.878 typical, 0.704 fast routed (0.575, 0.418, 0.336 estimated) | `make clock_report`, sixth run, `adc9ce6` |
+| SRAM clock pins ahead of their flops | 0 to 0.5 ns | up to 0.648 ns at history 0 and 1, slow corner, routed | `make clock_report`, sixth run, `adc9ce6` |
+| port-register clock arrival | at most 2.5 ns | 2.711 ns routed (2.352 estimated) | `make clock_report`, sixth run, `adc9ce6` |
+| later revision's ports, 4.2 ns from the clock root | met before the tree is frozen | +0.153 ns routed | `make clock_report`, sixth run, `adc9ce6` |
+| setup, every mode and corner | not negative | -1.413 ns (154 endpoints) | sign-off slack, sixth run, `adc9ce6` |
+| hold, every mode and corner | not negative | -0.068 ns (24 endpoints, fast) | sign-off slack, sixth run, `adc9ce6` |
+| recovery | not negative | -0.513 ns (56 reset pins) | sign-off slack, sixth run, `adc9ce6` |
+| IR drop per rail | at most 3% | 0.37% (4.5 mV) | sign-off ir, sixth run, `adc9ce6` |
+| power, sustained workload | reported | 52.4 mW | sign-off power, sixth run, `adc9ce6` |
+| DRC (kit decks), LVS | no marker, clean | DRC: 5 markers (NBL.d, NW.b1); LVS clean | sign-off drc and lvs, sixth run, `adc9ce6` |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, drc, slack, clocks, electrical and sdc open with every miss in `signoff/pending` | sixth run, `adc9ce6`, `runs/signoff.csv` |
 
 The block is not signed off. Every miss stands in `signoff/pending` with its figure and cause, the own clock report's too.
 
