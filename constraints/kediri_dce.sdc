@@ -47,51 +47,52 @@ set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# HOST STREAM, WEST
-# The functional ports keep their budgets in shift mode too.
+# PORT BUDGETS
+# Shift gives every port a quarter of its 40 ns period.
 set core_outside [at_mean_arrival clk_core]
 set servo_outside [at_mean_arrival clk_servo]
+if {$mode eq "shift"} {
+  set core_budget 10.0
+  set servo_budget 10.0
+} else {
+  set core_budget 3.3
+  set servo_budget 9.0
+}
+
+# HOST STREAM, WEST
 set host_inputs [get_ports {host_tvalid host_tdata[*] host_tkeep[*] host_tlast host_ttype[*]}]
 set host_outputs [get_ports {host_tready host_link_up}]
-set_input_delay {*}$core_outside -max 3.3 $host_inputs
+set_input_delay {*}$core_outside -max $core_budget $host_inputs
 set_input_delay {*}$core_outside -min 0.0 $host_inputs
-set_output_delay {*}$core_outside -max 3.3 $host_outputs
+set_output_delay {*}$core_outside -max $core_budget $host_outputs
 set_output_delay {*}$core_outside -min 0.0 $host_outputs
 
 # EGRESS AND CREDITS, EAST
 set fmt_inputs [get_ports fmt_credit]
 set fmt_outputs [get_ports {fmt_tvalid fmt_tdata[*] fmt_tkeep[*] fmt_tlast fmt_ttype[*] fmt_tsegment fmt_link_up}]
-set_input_delay {*}$core_outside -max 3.3 $fmt_inputs
+set_input_delay {*}$core_outside -max $core_budget $fmt_inputs
 set_input_delay {*}$core_outside -min 0.0 $fmt_inputs
-set_output_delay {*}$core_outside -max 3.3 $fmt_outputs
+set_output_delay {*}$core_outside -max $core_budget $fmt_outputs
 set_output_delay {*}$core_outside -min 0.0 $fmt_outputs
 
 # SERVO, NORTH
 set servo_outputs [get_ports {servo_speed_step[*] servo_status[*]}]
-set_output_delay {*}$servo_outside -max 9.0 $servo_outputs
+set_output_delay {*}$servo_outside -max $servo_budget $servo_outputs
 set_output_delay {*}$servo_outside -min 0.0 $servo_outputs
 
 # SCAN, SOUTH
-# Chains 0 to 6 shift on clk_core and chain 7 on clk_servo. In functional use
-# the scan ports carry the budgets of the other ports of their clock.
+# Chains 0 to 6 shift on clk_core and chain 7 on clk_servo.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set servo_scan_input [get_ports {scan_in[7]}]
 set servo_scan_output [get_ports {scan_out[7]}]
-if {$mode eq "shift"} {
-  set core_scan_budget 10.0
-  set servo_scan_budget 10.0
-} else {
-  set core_scan_budget 3.3
-  set servo_scan_budget 9.0
-}
-set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -max $core_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -max $core_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_input_delay {*}$servo_outside -max $servo_scan_budget $servo_scan_input
+set_input_delay {*}$servo_outside -max $servo_budget $servo_scan_input
 set_input_delay {*}$servo_outside -min 0.0 $servo_scan_input
-set_output_delay {*}$servo_outside -max $servo_scan_budget $servo_scan_output
+set_output_delay {*}$servo_outside -max $servo_budget $servo_scan_output
 set_output_delay {*}$servo_outside -min 0.0 $servo_scan_output
 
 # RESETS

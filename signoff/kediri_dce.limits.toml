@@ -62,8 +62,24 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = "*"
-modes = ["func", "shift"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -74,3 +90,14 @@ min = 995
 [[goal]]
 figure = "bench_flush_latency_max_cycles"
 max = 26
+
+[[goal]]
+figure = "die_area_um2"
+min = 3240000
+max = 3310000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.98
+max = 2.02
