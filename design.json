@@ -4,6 +4,7 @@
     "rtl/kd_pkg.sv",
     "rtl/kd_sync.sv",
     "rtl/kd_reset_sync.sv",
+    "rtl/kd_reset_local.sv",
     "rtl/kd_clock_gate.sv",
     "rtl/kd_sram_head.sv",
     "rtl/kd_sram_history.sv",

@@ -6,6 +6,7 @@ module kd_encoder
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 pipe_hold,
   input  logic                 passthrough_enable,
 
@@ -238,14 +239,25 @@ module kd_encoder
   end
 
   // Copy state
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic take_clk;
+
+  // The gates of this unit are also open during reset, so that a simulator
+  // which starts with the reset already low still clears the flops.
+  kd_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_running  <= 1'b0;
       copy_distance <= '0;
       copy_count    <= '0;
       copy_left     <= '0;
       copy_escapes  <= '0;
-    end else if (take) begin
+    end else begin
       if (extend) begin
         copy_count   <= copy_count + 9'(chain_step);
         copy_left    <= 2'(chain_step - 3'd1);
@@ -270,11 +282,11 @@ module kd_encoder
   end
 
   // Record byte count
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_count <= '0;
       record_open  <= 1'b0;
-    end else if (take) begin
+    end else begin
       record_count <= (mt_first ? 24'd0 : record_count) + 24'(is_byte);
       record_open  <= !mt_last;
     end
@@ -302,8 +314,16 @@ module kd_encoder
   logic [7:0]  parse_both_saving;
   logic [7:0]  parse_both_margin;
   logic [6:0]  parse_both_bytes;
+  logic        parse_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  kd_clock_gate u_parse_gate (
+    .clk         (clk),
+    .enable      (!pipe_hold || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (parse_clk)
+  );
+
+  always_ff @(posedge parse_clk or negedge rst_n) begin
     if (!rst_n) begin
       parse_valid        <= 1'b0;
       parse_kind         <= '0;
@@ -326,7 +346,7 @@ module kd_encoder
       parse_both_saving  <= '0;
       parse_both_margin  <= '0;
       parse_both_bytes   <= '0;
-    end else if (!pipe_hold) begin
+    end else begin
       parse_valid        <= mt_valid;
       parse_kind         <= mt_kind;
       parse_last         <= mt_last;
@@ -392,12 +412,22 @@ module kd_encoder
   assign switch_early = check_early && (scheme_raw ? early_over : passthrough_enable && early_negative);
   assign switch_late  = check_late && (scheme_raw ? both_over : passthrough_enable && both_negative);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Symbol and accounting registers
+  logic symbol_clk;
+
+  kd_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (!pipe_hold || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       scheme_raw    <= 1'b0;
       saving        <= '0;
       account_bytes <= '0;
-    end else if (!pipe_hold && parse_valid) begin
+    end else if (parse_valid) begin
       if (parse_last) begin
         scheme_raw    <= 1'b0;
         saving        <= '0;
@@ -531,7 +561,7 @@ module kd_encoder
   end
 
   // Symbol register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       sy_valid        <= 1'b0;
       sy_bits         <= '0;
@@ -540,7 +570,7 @@ module kd_encoder
       sy_kind         <= '0;
       sy_flush        <= 1'b0;
       sy_record_bytes <= '0;
-    end else if (!pipe_hold) begin
+    end else begin
       sy_valid        <= parse_valid;
       sy_bits         <= {copy_symbol_sent, 41'b0} | tail_placed;
       sy_count        <= symbol_count;

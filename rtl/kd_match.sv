@@ -4,6 +4,7 @@ module kd_match #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 hold,
   input  logic                 ib_valid,
   output logic                 ib_ready,
@@ -78,12 +79,28 @@ module kd_match #(
   logic [WAYS-1:0][9:0] distance;
   logic [WAYS-1:0][2:0] length;
 
+  logic advance_clk;
+  logic lane_clk;
+  logic earlier_clk;
+
+  // PIPELINE CLOCK
+  // Every flop of the search that moves only when the pipeline advances runs
+  // on this gated clock. The gate is also open during reset, so that a
+  // simulator which starts with the reset already low still clears them.
+  kd_clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (!hold || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clk)
+  );
+
   // STAGE 0 LOOKAHEAD AND BUCKET READ
   assign ib_ready = table_ready && !hold;
   assign arrival  = ib_valid && ib_ready;
 
   kd_match_lookahead u_lookahead (
     .clk             (clk),
+    .advance_clk     (advance_clk),
     .rst_n           (rst_n),
     .advance         (!hold),
     .arrival         (arrival),
@@ -109,7 +126,14 @@ module kd_match #(
   // ITEM PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      advanced     <= 1'b0;
+      advanced <= 1'b0;
+    end else begin
+      advanced <= !hold;
+    end
+  end
+
+  always_ff @(posedge advance_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
@@ -117,32 +141,27 @@ module kd_match #(
       stage5_valid <= 1'b0;
       mt_valid     <= 1'b0;
     end else begin
-      advanced <= !hold;
-      if (!hold) begin
-        stage1_valid <= issue;
-        stage2_valid <= stage1_valid;
-        stage3_valid <= stage2_valid;
-        stage4_valid <= stage3_valid;
-        stage5_valid <= stage4_valid;
-        mt_valid     <= stage5_valid;
-      end
+      stage1_valid <= issue;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
+      stage5_valid <= stage4_valid;
+      mt_valid     <= stage5_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      stage1 <= issued;
-      stage2 <= stage1;
-      stage3 <= stage2;
-      stage4 <= stage3;
+  always_ff @(posedge advance_clk) begin
+    stage1 <= issued;
+    stage2 <= stage1;
+    stage3 <= stage2;
+    stage4 <= stage3;
 
-      stage5_kind   <= stage4.kind;
-      stage5_first  <= stage4.first;
-      stage5_last   <= stage4.last;
-      stage5_flush  <= stage4.flush;
-      stage5_lookup <= stage4.lookup;
-      stage5_bytes  <= stage4.bytes;
-    end
+    stage5_kind   <= stage4.kind;
+    stage5_first  <= stage4.first;
+    stage5_last   <= stage4.last;
+    stage5_flush  <= stage4.flush;
+    stage5_lookup <= stage4.lookup;
+    stage5_bytes  <= stage4.bytes;
   end
 
   // STAGES 1 AND 2 HEAD TABLE
@@ -150,7 +169,9 @@ module kd_match #(
     .WAYS (WAYS)
   ) u_bucket (
     .clk            (clk),
+    .advance_clk    (advance_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .hold           (hold),
     .advanced       (advanced),
     .read_enable    (issue && issued.lookup),
@@ -167,22 +188,31 @@ module kd_match #(
   assign stage2_byte  = stage2_valid && stage2.kind == ITEM_BYTE;
   assign stage2_write = stage2_byte && (stage2.address[1:0] == 2'd3 || stage2.last);
 
-  always_ff @(posedge clk) begin
-    if (!hold && stage2_byte) begin
-      word_lanes[stage2.address[1:0]] <= stage2.bytes[7:0];
-    end
+  // One gate serves the four lanes, so the lane select stays on each lane.
+  kd_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (!hold && stage2_byte),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    word_lanes[stage2.address[1:0]] <= stage2.bytes[7:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && stage3_valid && stage3.kind == ITEM_BYTE) begin
-      earlier <= {stage3.bytes[7:0], earlier[2:1]};
-    end
+  kd_clock_gate u_earlier_gate (
+    .clk         (clk),
+    .enable      (!hold && stage3_valid && stage3.kind == ITEM_BYTE),
+    .test_enable (scan_en),
+    .gated_clk   (earlier_clk)
+  );
+
+  always_ff @(posedge earlier_clk) begin
+    earlier <= {stage3.bytes[7:0], earlier[2:1]};
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      stage4_earlier <= earlier;
-    end
+  always_ff @(posedge advance_clk) begin
+    stage4_earlier <= earlier;
   end
 
   // WINDOW COMPARES
@@ -210,6 +240,7 @@ module kd_match #(
 
     kd_match_way u_way (
       .clk             (clk),
+      .advance_clk     (advance_clk),
       .rst_n           (rst_n),
       .hold            (hold),
       .advanced        (advanced),
@@ -235,18 +266,16 @@ module kd_match #(
   end
 
   // OUTPUT
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      mt_byte       <= stage5_bytes[7:0];
-      mt_first      <= stage5_first;
-      mt_last       <= stage5_last;
-      mt_kind       <= stage5_kind;
-      mt_flush      <= stage5_flush;
-      mt_pos_lookup <= stage5_lookup;
-      mt_usable     <= usable;
-      mt_distance   <= distance;
-      mt_length     <= length;
-    end
+  always_ff @(posedge advance_clk) begin
+    mt_byte       <= stage5_bytes[7:0];
+    mt_first      <= stage5_first;
+    mt_last       <= stage5_last;
+    mt_kind       <= stage5_kind;
+    mt_flush      <= stage5_flush;
+    mt_pos_lookup <= stage5_lookup;
+    mt_usable     <= usable;
+    mt_distance   <= distance;
+    mt_length     <= length;
   end
 
   assign mt_idle = lookahead_empty

@@ -3,7 +3,9 @@ module kd_match_bucket #(
   parameter int WAYS = 2
 ) (
   input  logic        clk,
+  input  logic        advance_clk,   // clk gated by !hold
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hold,
   input  logic        advanced,
   input  logic        read_enable,
@@ -41,14 +43,16 @@ module kd_match_bucket #(
   logic [31:0] write_data;
   logic [8:0]  clear_index;
 
+  logic        saved_clk;
+
   // LOOKUP PIPELINE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_lookup <= 1'b0;
       stage2_lookup <= 1'b0;
       stage3_lookup <= 1'b0;
       stage4_lookup <= 1'b0;
-    end else if (!hold) begin
+    end else begin
       stage1_lookup <= read_enable;
       stage2_lookup <= stage1_lookup;
       stage3_lookup <= stage2_lookup;
@@ -56,13 +60,11 @@ module kd_match_bucket #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      stage1_hash <= read_hash;
-      stage2_hash <= stage1_hash;
-      stage3_hash <= stage2_hash;
-      stage4_hash <= stage3_hash;
-    end
+  always_ff @(posedge advance_clk) begin
+    stage1_hash <= read_hash;
+    stage2_hash <= stage1_hash;
+    stage3_hash <= stage2_hash;
+    stage4_hash <= stage3_hash;
   end
 
   // FORWARDING SELECT
@@ -79,10 +81,8 @@ module kd_match_bucket #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      select <= select_next;
-    end
+  always_ff @(posedge advance_clk) begin
+    select <= select_next;
   end
 
   // MEMORY
@@ -106,10 +106,15 @@ module kd_match_bucket #(
     captured <= read_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (advanced) begin
-      saved <= captured;
-    end
+  kd_clock_gate u_saved_gate (
+    .clk         (clk),
+    .enable      (advanced),
+    .test_enable (scan_en),
+    .gated_clk   (saved_clk)
+  );
+
+  always_ff @(posedge saved_clk) begin
+    saved <= captured;
   end
 
   assign memory_bucket = advanced ? captured : saved;
@@ -139,12 +144,10 @@ module kd_match_bucket #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      stage3_bucket <= inserted;
-      stage4_bucket <= stage3_bucket;
-      stage5_bucket <= stage4_bucket;
-    end
+  always_ff @(posedge advance_clk) begin
+    stage3_bucket <= inserted;
+    stage4_bucket <= stage3_bucket;
+    stage5_bucket <= stage4_bucket;
   end
 
   // WRITE BACK AND CLEAR

@@ -1,6 +1,7 @@
 // Lookahead queue that issues a byte once its next three bytes or its record end are known.
 module kd_match_lookahead (
   input  logic        clk,
+  input  logic        advance_clk,   // clk gated by advance
   input  logic        rst_n,
   input  logic        advance,
   input  logic        arrival,
@@ -76,7 +77,7 @@ module kd_match_lookahead (
   assign issue_address = slot_first[0] ? 10'd0 : next_address;
   assign issue_limit   = slot_first[0] ? 10'd0 : next_limit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_address <= 10'd0;
       next_limit   <= 10'd0;
@@ -95,30 +96,28 @@ module kd_match_lookahead (
   // the next arrival is the byte that lets the head issue in the same cycle.
   assign kept = count - {1'b0, issue};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 2'd0;
-    end else if (advance) begin
+    end else begin
       count <= kept + {1'b0, arrival};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int i = 0; i < 3; i++) begin
-        if (arrival && kept == 2'(i)) begin
-          slot_byte[i]  <= ib_byte;
-          slot_first[i] <= ib_first;
-          slot_last[i]  <= ib_last;
-          slot_kind[i]  <= ib_kind;
-          slot_flush[i] <= ib_flush;
-        end else if (issue && i < 2) begin
-          slot_byte[i]  <= slot_byte[i + 1];
-          slot_first[i] <= slot_first[i + 1];
-          slot_last[i]  <= slot_last[i + 1];
-          slot_kind[i]  <= slot_kind[i + 1];
-          slot_flush[i] <= slot_flush[i + 1];
-        end
+  always_ff @(posedge advance_clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (arrival && kept == 2'(i)) begin
+        slot_byte[i]  <= ib_byte;
+        slot_first[i] <= ib_first;
+        slot_last[i]  <= ib_last;
+        slot_kind[i]  <= ib_kind;
+        slot_flush[i] <= ib_flush;
+      end else if (issue && i < 2) begin
+        slot_byte[i]  <= slot_byte[i + 1];
+        slot_first[i] <= slot_first[i + 1];
+        slot_last[i]  <= slot_last[i + 1];
+        slot_kind[i]  <= slot_kind[i + 1];
+        slot_flush[i] <= slot_flush[i + 1];
       end
     end
   end

@@ -1,6 +1,7 @@
 // History copy, distance rules and four-byte compare of one candidate way.
 module kd_match_way (
   input  logic            clk,
+  input  logic            advance_clk,   // clk gated by !hold
   input  logic            rst_n,
   input  logic            hold,
   input  logic            advanced,
@@ -54,13 +55,13 @@ module kd_match_way (
   // STAGE 2 READ REQUESTS
   // A first word equal to the current word is not read. Its bytes come from the
   // window, and port A may be writing that address in the same cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_valid         <= 1'b0;
       stage3_read_first    <= 1'b0;
       stage3_port_a_enable <= 1'b0;
       stage3_write         <= 1'b0;
-    end else if (!hold) begin
+    end else begin
       stage3_valid         <= candidate_valid;
       stage3_read_first    <= candidate_valid && candidate[9:2] != stage2_word;
       stage3_port_a_enable <= candidate_valid || stage2_write;
@@ -68,14 +69,12 @@ module kd_match_way (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      stage3_candidate <= candidate;
-      if (stage2_write) begin
-        stage3_port_a_address <= stage2_word;
-      end else begin
-        stage3_port_a_address <= candidate[9:2] + 8'd1;
-      end
+  always_ff @(posedge advance_clk) begin
+    stage3_candidate <= candidate;
+    if (stage2_write) begin
+      stage3_port_a_address <= stage2_word;
+    end else begin
+      stage3_port_a_address <= candidate[9:2] + 8'd1;
     end
   end
 
@@ -93,19 +92,17 @@ module kd_match_way (
     .b_read_data  (first_read)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage4_valid <= 1'b0;
-    end else if (!hold) begin
+    end else begin
       stage4_valid <= stage3_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      stage4_distance <= stage3_address - stage3_candidate;
-      stage4_shift    <= stage3_candidate[1:0];
-    end
+  always_ff @(posedge advance_clk) begin
+    stage4_distance <= stage3_address - stage3_candidate;
+    stage4_shift    <= stage3_candidate[1:0];
   end
 
   // STAGE 4 DISTANCE RULES
@@ -124,14 +121,12 @@ module kd_match_way (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      usable         <= in_range;
-      distance       <= stage4_distance;
-      stage5_shift   <= stage4_shift;
-      stage5_forced  <= allow & from_window & window_row;
-      stage5_compare <= allow & ~from_window;
-    end
+  always_ff @(posedge advance_clk) begin
+    usable         <= in_range;
+    distance       <= stage4_distance;
+    stage5_shift   <= stage4_shift;
+    stage5_forced  <= allow & from_window & window_row;
+    stage5_compare <= allow & ~from_window;
   end
 
   // MEMORY CAPTURE

@@ -4,6 +4,7 @@ module kd_packer
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                pipe_hold,
 
   input  logic                sy_valid,
@@ -148,7 +149,18 @@ module kd_packer
 
   // POSITION UPDATE
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic take_clk;
+
+  // The gates of this unit are also open during reset, so that a simulator
+  // which starts with the reset already low still clears the flops.
+  kd_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_word   <= '0;
       fill_bits   <= '0;
@@ -158,7 +170,7 @@ module kd_packer
       piece_word  <= '0;
       piece_bit   <= '0;
       piece_start <= 1'b1;
-    end else if (take) begin
+    end else begin
       if (flushed) begin
         fill_word   <= '0;
         fill_bits   <= '0;
@@ -202,7 +214,16 @@ module kd_packer
 
   // At most two words complete per item, and two only when no word is queued, so one
   // queued word is enough to send one word per cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_clk;
+
+  kd_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (!pipe_hold || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid      <= 1'b0;
       out_word       <= '0;
@@ -214,7 +235,7 @@ module kd_packer
       queued_keep    <= '0;
       queued_segment <= 1'b0;
       queued_close   <= 1'b0;
-    end else if (!pipe_hold) begin
+    end else begin
       if (queued_valid) begin
         out_valid      <= 1'b1;
         out_word       <= queued_word;
@@ -243,30 +264,41 @@ module kd_packer
 
   // ENTRY OUTPUT
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
-      index_valid  <= '0;
+      index_valid <= '0;
+      record_done <= 1'b0;
+    end else begin
+      index_valid <= '0;
+      record_done <= take && sy_record_end;
+
+      if (take && (piece_entry || end_here)) begin
+        index_valid[segment] <= 1'b1;
+      end
+
+      if (take && end_next) begin
+        index_valid[!segment] <= 1'b1;
+      end
+    end
+  end
+
+  // Entries change only with an item taken, and the exact conditions stay below.
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
       index_number <= '0;
       index_entry  <= '0;
-      record_done  <= 1'b0;
-    end else if (!pipe_hold) begin
-      index_valid  <= '0;
-      record_done  <= take && sy_record_end;
-
-      if (take && piece_entry) begin
-        index_valid[segment]  <= 1'b1;
+    end else begin
+      if (piece_entry) begin
         index_number[segment] <= entry_count;
         index_entry[segment]  <= piece_entry_value;
       end
 
-      if (take && end_here) begin
-        index_valid[segment]  <= 1'b1;
+      if (end_here) begin
         index_number[segment] <= entry_count;
         index_entry[segment]  <= end_entry_value;
       end
 
-      if (take && end_next) begin
-        index_valid[!segment]  <= 1'b1;
+      if (end_next) begin
         index_number[!segment] <= 8'd0;
         index_entry[!segment]  <= end_entry_value;
       end

@@ -42,7 +42,17 @@ module kediri_dce #(
 
   // RESETS
   logic core_port_clear;
+  logic core_release_n;
   logic core_rst_n;
+  logic ingress_rst_n;
+  logic match_rst_n;
+  logic encoder_rst_n;
+  logic packer_rst_n;
+  logic staging_rst_n;
+  logic index_rst_n;
+  logic egress_rst_n;
+  logic registers_rst_n;
+  logic manager_rst_n;
   logic servo_port_clear;
   logic servo_rst_n;
 
@@ -51,7 +61,83 @@ module kediri_dce #(
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
     .port_clear (core_port_clear),
+    .release_n  (core_release_n),
     .rst_int_n  (core_rst_n)
+  );
+
+  // LOCAL CORE RESETS
+  // Each large unit takes its reset from its own copy of the internal reset
+  // flop, so that no single net has to reach every reset pin in time.
+  kd_reset_local u_ingress_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_int_n (ingress_rst_n)
+  );
+
+  kd_reset_local u_match_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_int_n (match_rst_n)
+  );
+
+  kd_reset_local u_encoder_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_int_n (encoder_rst_n)
+  );
+
+  kd_reset_local u_packer_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_int_n (packer_rst_n)
+  );
+
+  kd_reset_local u_staging_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_int_n (staging_rst_n)
+  );
+
+  kd_reset_local u_index_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_int_n (index_rst_n)
+  );
+
+  kd_reset_local u_egress_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_int_n (egress_rst_n)
+  );
+
+  kd_reset_local u_registers_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_int_n (registers_rst_n)
+  );
+
+  kd_reset_local u_manager_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_int_n (manager_rst_n)
   );
 
   kd_reset_sync u_servo_reset (
@@ -59,6 +145,7 @@ module kediri_dce #(
     .rst_n      (rst_servo_n),
     .test_mode  (test_mode),
     .port_clear (servo_port_clear),
+    .release_n  (),
     .rst_int_n  (servo_rst_n)
   );
 
@@ -106,7 +193,7 @@ module kediri_dce #(
 
   kd_ingress u_ingress (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (ingress_rst_n),
     .port_clear      (core_port_clear),
     .scan_en         (scan_en),
     .host_tvalid     (host_tvalid),
@@ -153,7 +240,8 @@ module kediri_dce #(
     .WAYS (WAYS)
   ) u_match (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (match_rst_n),
+    .scan_en       (scan_en),
     .hold          (pipe_hold),
     .ib_valid      (ib_valid),
     .ib_ready      (ib_ready),
@@ -189,7 +277,8 @@ module kediri_dce #(
     .WAYS (WAYS)
   ) u_encoder (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (encoder_rst_n),
+    .scan_en            (scan_en),
     .pipe_hold          (pipe_hold),
     .passthrough_enable (control_passthrough),
     .mt_valid           (mt_valid),
@@ -226,7 +315,8 @@ module kediri_dce #(
 
   kd_packer u_packer (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (packer_rst_n),
+    .scan_en            (scan_en),
     .pipe_hold          (pipe_hold),
     .sy_valid           (sy_valid),
     .sy_bits            (sy_bits),
@@ -264,7 +354,7 @@ module kediri_dce #(
 
   kd_staging u_staging (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (staging_rst_n),
     .scan_en            (scan_en),
     .pk_valid           (pk_valid),
     .pk_word            (pk_word),
@@ -302,7 +392,7 @@ module kediri_dce #(
 
   kd_record_index u_record_index (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (index_rst_n),
     .scan_en         (scan_en),
     .entry_write     (entry_write),
     .entry_number    (entry_number),
@@ -320,7 +410,7 @@ module kediri_dce #(
   // EGRESS
   kd_egress u_egress (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (egress_rst_n),
     .scan_en        (scan_en),
     .port_clear     (core_port_clear),
     .link_up        (table_ready),
@@ -354,7 +444,7 @@ module kediri_dce #(
   // REGISTERS
   kd_registers u_registers (
     .clk                 (clk_core),
-    .rst_n               (core_rst_n),
+    .rst_n               (registers_rst_n),
     .scan_en             (scan_en),
     .command_valid       (command_valid),
     .command_ready       (command_ready),
@@ -385,7 +475,7 @@ module kediri_dce #(
   // BUFFER MANAGER
   kd_buffer_manager u_buffer_manager (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (manager_rst_n),
     .scan_en    (scan_en),
     .fill       (fill_level),
     .step_base  (step_base),
