@@ -1805,7 +1805,27 @@ module kd_tb;
     for (int i = 0; i < 270; i++) short_packet(1'b0);
     for (int i = 0; i < 20; i++) short_packet(1'b1);
     wait_drained(60000, "short records");
+    flush_toggle_records();
     finish_run(1'b0);
+  endtask
+
+  // Records of one to four bytes, each with the other CONTROL.FLUSH setting
+  // than the one before, so that the end code and the padding must follow
+  // the setting at each record's own start. The first beat carries one byte
+  // and the next beat comes after a host gap.
+  task automatic flush_toggle_records();
+    host_packet packet;
+    for (int i = 0; i < 32; i++) begin
+      command(1, ADDRESS_CONTROL, 2 | (i % 2));
+      send_commands();
+      add_random(1 + (i / 2) % 4);
+      packet = record_packet(KEEP_FULL, 1'b0, 1);
+      if (packet.beat_gap.size() > 1) packet.beat_gap[1] = int'(draw(4)) * 5;
+      send(packet);
+    end
+    command(1, ADDRESS_CONTROL, 2);
+    send_commands();
+    wait_drained(20000, "records that toggle the flush setting");
   endtask
 
   // SCHEMES RUN
@@ -1853,6 +1873,19 @@ module kd_tb;
       repeat (32) build.push_back(8'hFF);
     end
     send(record_packet(KEEP_FULL, 1'b0));
+
+    // One run of 0xFF per record, after 32 literals that switch to scheme 2
+    // and a second window of plain literals. The run gives a literal and a
+    // copy of 8 to 13 escaped bytes at distance 1, which meets its return
+    // check with nearly the largest literal deficit that a window can hold.
+    for (int run = 10; run <= 14; run++) begin
+      for (int lead = 25; lead <= 30; lead++) begin
+        repeat (32 + lead) build.push_back(byte'(draw(255)));
+        repeat (run) build.push_back(8'hFF);
+        build.push_back(byte'(draw(255)));
+        send(record_packet(KEEP_FULL, 1'b0));
+      end
+    end
     wait_drained(40000, "alternating schemes");
 
     // pass-through off, then on again
