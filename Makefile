@@ -23,11 +23,11 @@ VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print('
 export VERILOG_FILES
 FLOW_FILES = flow/config.mk constraints/kediri_dce.sdc
 SYNTH_INPUTS = $(VERILOG_FILES) flow/synth.tcl $(FLOW_FILES)
-FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(FLOW_FILES)
+FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/tapcell.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(FLOW_FILES)
 PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
-CTS_INPUTS = flow/clock_wires.tcl flow/post_cts.tcl $(FLOW_FILES)
-GRT_INPUTS = $(FLOW_FILES)
-ROUTE_INPUTS = flow/pre_route.tcl $(FLOW_FILES)
+CTS_INPUTS = flow/pre_cts.tcl flow/clock_wires.tcl flow/post_cts.tcl $(FLOW_FILES)
+GRT_INPUTS = flow/post_global_route.tcl $(FLOW_FILES)
+ROUTE_INPUTS = flow/pre_route.tcl flow/route_extract.tcl flow/route_repair.tcl $(FLOW_FILES)
 FINAL_INPUTS = $(FLOW_FILES)
 
 # A stage runs again only when the content of its inputs, the stamp of the
@@ -64,7 +64,11 @@ grt: cts
 	$(call stage,grt,$(STAMPS)/cts,$(GRT_INPUTS),5_1_grt.odb,do-5_1_grt)
 
 route: grt
-	$(call stage,route,$(STAMPS)/grt,$(ROUTE_INPUTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,$(STAMPS)/grt,$(ROUTE_INPUTS),5_route.odb,do-5_2_route \
+		&& cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb \
+		&& $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract \
+		&& $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
+		&& $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final gds: route
 	$(call stage,final,$(STAMPS)/route,$(FINAL_INPUTS),6_final.gds,do-finish do-gds)

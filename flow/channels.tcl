@@ -454,7 +454,8 @@ dict for {pair count} $marked {
 }
 
 # EGRESS STRIP
-# The egress registers, the status queue among them, and the logic that picks
+# The egress registers, the status queue among them, the index output queue
+# that feeds them, and the logic that picks
 # the egress word from the pair words, the bypass and the index and status
 # words are held in the east strip beside the column. Left free, the placer
 # pulls them into the channels between the bypass at the west and the pair
@@ -479,7 +480,7 @@ proc is_sequential {inst} {
 set cone {}
 set queue {}
 foreach inst [$block getInsts] {
-  if {[string match u_egress.* [$inst getName]]} {
+  if {[string match u_egress.* [$inst getName]] || [string match u_record_index.u_output.* [$inst getName]]} {
     lappend queue $inst
   }
 }

@@ -29,9 +29,10 @@ proc size {name} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# Lower left corners go on the site and track grid of the core, and macros
-# side by side abut without a row between them. The banks of the column keep
-# exact distances from its foot.
+# Lower left corners go on the site and track grid of the core. The wells of
+# these SRAMs reach their edges, so neighbouring macros keep the kit's NBL.d
+# distance of 2.2 um (KD_MACRO_GAP) and never abut. The banks of the column
+# keep exact distances from its foot.
 proc put {name x y orientation {exact 0}} {
   set x [expr {$::core_left + ceil(($x - $::core_left) / 0.48 - 1e-6) * 0.48}]
   if {!$exact} {
@@ -50,7 +51,8 @@ proc put {name x y orientation {exact 0}} {
 lassign [size $head] head_width head_height
 lassign [size [lindex $histories 0]] history_width history_height
 set head_box [put $head $core_left [expr {$core_top - $head_height}] R0]
-set history_x [lindex $head_box 2]
+set gap $::env(KD_MACRO_GAP)
+set history_x [expr {[lindex $head_box 2] + $gap}]
 set history0_box [put [lindex $histories 0] $history_x [expr {$core_top - $history_height}] R0]
 set history1_y [expr {[lindex $history0_box 1] - $::env(KD_MATCH_CHANNEL) - $history_height}]
 set history1_box [put [lindex $histories 1] $history_x $history1_y MX]
@@ -64,8 +66,9 @@ set history1_box [put [lindex $histories 1] $history_x $history1_y MX]
 # nets reach that pair's channel.
 lassign [size [lindex $banks 0]] bank_width bank_height
 set pair_height [expr {2.0 * $bank_height + $::env(KD_BANK_CHANNEL)}]
-set column_pairs [expr {min(4, int(($core_top - $core_bottom) / $pair_height))}]
-set column_height [expr {$column_pairs * $pair_height}]
+set pair_pitch [expr {$pair_height + ceil($gap / 0.42) * 0.42}]
+set column_pairs [expr {min(4, int(($core_top - $core_bottom + $pair_pitch - $pair_height) / $pair_pitch))}]
+set column_height [expr {$column_pairs * $pair_pitch - $pair_pitch + $pair_height}]
 set column_x [expr {$core_right - $::env(KD_EAST_STRIP) - $bank_width}]
 if {$column_pairs == 4} {
   set column_top [expr {$core_bottom + ($core_top - $core_bottom + $column_height) / 2.0}]
@@ -86,7 +89,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set upper [lindex $banks [expr {2 * $pair}]]
   set lower [lindex $banks [expr {2 * $pair + 1}]]
   if {$pair < $column_pairs} {
-    set bottom [expr {$column_bottom + ($column_pairs - 1 - $pair) * $pair_height}]
+    set bottom [expr {$column_bottom + ($column_pairs - 1 - $pair) * $pair_pitch}]
     lappend stacks [put_pair $upper $lower $column_x $bottom]
   } else {
     set x [expr {$column_x - $::env(KD_PAIR_PASSAGE) - ($pair - $column_pairs + 1) * $bank_width - ($pair - $column_pairs) * $side}]
@@ -96,14 +99,16 @@ for {set pair 0} {$pair < 4} {incr pair} {
 set column_right [expr {$column_x + $bank_width}]
 
 # INDEX MACROS, SOUTH EDGE
-# Index 1 abuts index 0 in the south west corner, or, where a bank pair has
-# left the column, stands under the column against its east side.
+# Index 1 stands beside index 0 in the south west corner, or, where a bank
+# pair has left the column, in the south east corner under the egress strip.
+# Under the column it closed the only way round the column's foot, through
+# which the egress, clock and scan nets pass.
 lassign [size [lindex $indexes 0]] index_width index_height
 set index0_box [put [lindex $indexes 0] $core_left $core_bottom MX]
 if {$column_pairs == 4} {
-  set index1_box [put [lindex $indexes 1] [lindex $index0_box 2] $core_bottom MX]
+  set index1_box [put [lindex $indexes 1] [expr {[lindex $index0_box 2] + $gap}] $core_bottom MX]
 } else {
-  set index1_box [put [lindex $indexes 1] [expr {$column_x + $bank_width - $index_width}] $core_bottom MX]
+  set index1_box [put [lindex $indexes 1] [expr {$core_right - $index_width - 0.47}] $core_bottom MX]
 }
 foreach pair_box $stacks {
   if {[lindex $pair_box 1] < [lindex $index1_box 3] && [lindex $pair_box 0] < [lindex $index0_box 2]} {

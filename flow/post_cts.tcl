@@ -178,6 +178,61 @@ proc move_pin {iterm slow_window fast_window {reach 800}} {
   return 1
 }
 
+# CLOCK TRUNKS
+# The builder puts each root buffer at the middle of its sinks, some 500 um
+# from the clock pin, and the input port drove that wire alone. A trunk of
+# strong buffers now starts at the pin and reaches the root in steps of at
+# most 400 um, first north, then across.
+set core [$block getCoreArea]
+foreach port {clk_core clk_servo} {
+  set bterm [$block findBTerm $port]
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {max([$pin_box yMin], [$core yMin] + 2000)}]
+  set xs {}
+  set ys {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set root_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set root_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set rise [expr {abs($root_y - $pin_y)}]
+  set length [expr {$rise + abs($root_x - $pin_x)}]
+  set steps [expr {max(1, int(ceil($length / 400000.0)))}]
+  set net [$bterm getNet]
+  for {set step 0} {$step < $steps} {incr step} {
+    set along [expr {$length * $step / $steps}]
+    if {$along <= $rise} {
+      set x $pin_x
+      set y [expr {$pin_y + ($root_y > $pin_y ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$pin_x + ($root_x > $pin_x ? 1 : -1) * ($along - $rise)}]
+      set y $root_y
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clktrunk_${port}_$step -net_name clktrunk_${port}_$step
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clktrunk_${port}_$step* [[$iterm getInst] getName]]} {
+        set net [[driver_of_inst [$iterm getInst]] getNet]
+        break
+      }
+    }
+  }
+  puts [format "Clock trunk %s: %d buffers over %.0f um" $port $steps [ord::dbu_to_microns $length]]
+  if {$port eq "clk_core"} {
+    set trunk_end $net
+  }
+}
+
+# The SRAM clock pins wait on the end of the trunk until they join their
+# branch below.
+foreach entry $::kd_sram_clocks {
+  [lindex $entry 0] connect $trunk_end
+}
+detailed_placement
+
 # BUFFERS TO THEIR LOADS
 # The builder places a buffer at its branch point, which may lie on a macro,
 # and legalization then puts it on the far side of the macro from its loads.
@@ -391,11 +446,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
       set slow_window [dict get $windows slow]
       set fast_window [dict get $windows fast]
       if {![move_pin $clock_iterm $slow_window $fast_window]} {
-        # Failing a net that fits, the nearest one within 30 ps of it.
-        set slow_window [list [expr {[lindex $slow_window 0] - 0.03}] [expr {[lindex $slow_window 1] + 0.03}]]
-        set fast_window [list [expr {[lindex $fast_window 0] - 0.03}] [expr {[lindex $fast_window 1] + 0.03}]]
-        move_pin $clock_iterm $slow_window $fast_window
-        lappend misses "[$inst getName]/$port_name"
+        # Where the partners spread too far for that, the pin leads the
+        # earliest of them by 0.04 to 0.5 ns, as the specification allows.
+        set slow_window [list [expr {[lindex $slow_window 1] - 0.46}] [lindex $slow_window 1]]
+        set fast_window [list [expr {[lindex $fast_window 1] - 0.44}] [lindex $fast_window 1]]
+        if {![move_pin $clock_iterm $slow_window $fast_window 2500]} {
+          lappend misses "[$inst getName]/$port_name"
+        }
       }
     }
   }

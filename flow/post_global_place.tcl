@@ -125,3 +125,39 @@ global_connect
 
 # SCAN CHAINS
 source $::env(DESIGN_DIR)/scan_chains.tcl
+
+# SCAN PORT BUFFERS
+# The flow buffers the ports before the chains exist, so each scan port gets
+# its own buffer here, at the pin.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set core_bottom [[$block getCoreArea] yMin]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set index [string trim [lindex [split [$bterm getName] {[}] 1] {]}]
+  set kind [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+  set buffer [odb::dbInst_create $block $buffer_master "${kind}_scan_$index"]
+  set buffered [odb::dbNet_create $block "${kind}_scan_net_$index"]
+  if {$kind eq "input"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+  } else {
+    $bterm disconnect
+    $bterm connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+  }
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {$core_bottom + 3780}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+puts "Scan port buffers: $port_buffers"

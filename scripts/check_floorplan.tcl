@@ -156,6 +156,33 @@ if {$placed} {
   left_to_signoff macro_legal
 }
 
+# SRAM wells reach the macro edges, so two macros closer than the kit's
+# NBL.d distance of PWell between nBuLay and NWell (2.2 um, the larger of
+# NBL.d and NW.b1) break it. Abutting macros count as 0 um apart.
+set well_distance 2.2
+set closest ""
+set too_close {}
+foreach first $all_macros {
+  foreach second $all_macros {
+    if {[string compare [$first getName] [$second getName]] >= 0} {
+      continue
+    }
+    lassign [box $first] l1 b1 r1 t1
+    lassign [box $second] l2 b2 r2 t2
+    set dx [expr {max(0.0, max($l1, $l2) - min($r1, $r2))}]
+    set dy [expr {max(0.0, max($b1, $b2) - min($t1, $t2))}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$closest eq "" || $distance < [lindex $closest 0]} {
+      set closest [list $distance [$first getName] [$second getName]]
+    }
+    if {$distance < $well_distance - 0.001} {
+      lappend too_close [format "%s and %s %.2f um" [$first getName] [$second getName] $distance]
+    }
+  }
+}
+check macro_spacing [expr {[llength $too_close] == 0 && $closest ne ""}] \
+  [expr {[llength $too_close] ? [join [lrange $too_close 0 3] "; "] : [format "closest %.2f um (%s and %s), at least %.1f" {*}$closest $well_distance]}]
+
 # R0 faces south and MX north, since the SRAM pins lie on the bottom edge.
 set orientations [lmap inst [concat $head $histories $indexes $banks] {$inst getOrient}]
 set planned {R0 R0 MX MX MX R0 MX R0 MX R0 MX R0 MX}
@@ -195,7 +222,8 @@ if {[llength $head] == 1 && [llength $histories] == 2 && [llength $banks] == 8 &
       set pairs_ok 0
     }
     if {[near [lindex $upper 0] $column_left 0.01]} {
-      if {$previous_bottom ne "" && ![near [lindex $upper 3] $previous_bottom 0.01]} {
+      if {$previous_bottom ne "" && ($previous_bottom - [lindex $upper 3] < $::env(KD_MACRO_GAP) - 0.01
+                                    || $previous_bottom - [lindex $upper 3] > $::env(KD_MACRO_GAP) + 0.43)} {
         set pairs_ok 0
       }
       set previous_bottom [lindex $lower 1]
@@ -203,7 +231,7 @@ if {[llength $head] == 1 && [llength $histories] == 2 && [llength $banks] == 8 &
       set pairs_ok 0
     }
   }
-  check bank_pairs $pairs_ok "face to face, back to back in the column or $::env(KD_PAIR_PASSAGE) um off it, channels $widths um"
+  check bank_pairs $pairs_ok "face to face, back to back $::env(KD_MACRO_GAP) um apart in the column or $::env(KD_PAIR_PASSAGE) um off it, channels $widths um"
 
   # KEEP-OUTS
   set strips 0
