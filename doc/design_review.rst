@@ -185,3 +185,65 @@ Architecture changes
      - Serious
      - The rules are settled in the specification, in its sections on the scheme switch and on the packer and segments. The encoder places the end control, and the packer only sets its low bit for the 256th-entry rule.
      - workload, short and schemes runs, bit for bit against the model
+
+Clock gating and local resets
+-----------------------------
+
+The change that gates the match search, encoder and packer clocks and gives each core unit its own reset flop (commit 28110bb) was reviewed by reading it against the sections Clocks, Resets and Units and pipeline of the specification, the parent commit's RTL and the sign-off configuration and constraints. Each case below was worked through the RTL cycle by cycle. We also ran a small Yosys synthesis of the reset modules, a coarse Yosys synthesis of the whole design to count the flops behind each gate, and the top-level bench through ``signoff run --only design,bench``. The flow's own synthesis, the formal proofs and the four-state run were not repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 38 22
+
+   * - ID
+     - Case
+     - Severity
+     - Finding and outcome
+     - Covered by
+   * - G1
+     - Every gated register against its old hold condition, gate by gate. The search's registers held on ``!hold``, the head-table copy on ``advanced``, the current word on ``!hold && stage2_byte``, the earlier bytes on ``!hold`` and a byte in stage 3, the copy state and record count on ``take``, and the parse, symbol, output and entry-flag registers on ``!pipe_hold``.
+     - None
+     - Held. Each gate enable is the old condition, and the conditions that were nested inside it stay on the group (``issue && !head_marker`` for the record position, the lane select, ``parse_valid`` for the scheme and saving, and ``piece_entry``, ``end_here`` and ``end_next`` for the index entries). The index entries moved to ``take_clk`` and load on exactly the old cycles, because both ``take`` terms contain ``!pipe_hold``.
+     - Reading, and the bench run below this table
+   * - G2
+     - A core reset, and the edges around its release. The gates in front of flops with a clear add ``!rst_n`` to their enable.
+     - None
+     - Held. ``pipe_hold`` is cleared by staging's reset on the same edge, so the old enables were already open through the reset and the added term changes no load. At the release edge the gate is open while the clear is still asserted. At the next edge the enable is ``take`` again, with ``mt_valid`` and ``sy_valid`` at 0, so the copy state and the packer position hold as before.
+     - Reading, resets run
+   * - G3
+     - Scan shift (``scan_en`` on the test enable) and ``test_mode``.
+     - None
+     - Held. Shift opens all nine gates, where the old groups shifted through their scan muxes. In ``test_mode`` the ``!rst_n`` term follows ``rst_core_n``, which shift holds high, so only ``scan_en`` opens the gates. A reset pulse in capture only opens them, while the clear acts anyway.
+     - Reading
+   * - G4
+     - The source of every gate enable, against the per-byte loop.
+     - None
+     - Held. The enables are formed from ``pipe_hold`` (a flop of staging), ``mt_valid``, ``sy_valid``, ``advanced``, the stage 2 and stage 3 valid and kind flops, and the unit's reset. None depends on the bucket, the forwarding select, the match lengths or the parse decision. In function mode the reset term arrives through the unit's reset net, which is one more load on that net and not part of the loop.
+     - Reading
+   * - G5
+     - The rules of at least 16 bits per enable and no gate on an SRAM clock.
+     - None
+     - Held. The smallest group is the kept head-table word (22 flops in the specification). Every SRAM wrapper of the search keeps ``clk``, and the head-table and history capture flops stay on ``clk`` and load in every cycle.
+     - Reading, coarse synthesis
+   * - G6
+     - The new sentence of the Clocks section that the SRAM capture flops load in every cycle and are never gated.
+     - Minor
+     - Fault in the text. Staging's eight bank capture registers (``u_staging.gen_bank[b].u_capture_gate``, 64 flops each, enable ``return_valid && return_bank == b``) and the record index's two (``u_record_index.gen_memory[m].u_capture_gate``, 48 flops each) are gated and load only on a returning read. These gates predate the change. The sentence holds for the match search only and should say so.
+     - Reading, coarse synthesis (both gates present)
+   * - G7
+     - Reset assertion and release of each unit against the units it talks to: the ingress and egress with ``table_ready`` of the search, the packer with ``pipe_hold`` of staging, and the ingress, encoder, staging and buffer manager with the core side of the servo interface, which keeps the flop in ``kd_reset_sync``.
+     - None
+     - Held. The nine local flops and the flop in ``kd_reset_sync`` all sample the second stage, so every unit enters and leaves reset on the same edge as before, and ``port_clear`` still leads them by one cycle. The bypass of ``kd_reset_local`` is the same as in ``kd_reset_sync``. A Yosys synthesis of one synchronizer and two local copies kept all three third-stage flops.
+     - Reading, small synthesis, resets run
+   * - G8
+     - The reset crossing of the sign-off configuration (from ``rst_core_n`` and ``rst_servo_n`` to the first stage of each synchronizer, two stages, func mode).
+     - Minor
+     - Held for the check. In func mode ``test_mode`` is held at 0, which blocks the nine new bypass muxes as it blocked the old one, so ``u_core_reset.sample1`` is still the only flop that samples the pin. The reason still names one internal reset flop, where the second stage now feeds ten. Wording only.
+     - Reading
+   * - G9
+     - The flop counts of the specification's table of gated groups.
+     - None
+     - Consistent, not confirmed. The coarse synthesis, before the fine passes remove constant and unused bits, gives 51, 24, 32, 218 and 153 flops for five of the gates, as the table does. The advance, head-table copy, parse and symbol gates drive 624, 32, 125 and 114 flops there against 598, 22, 122 and 102. For the head-table copy the difference is the unused bits 20 to 29 of the bucket. The flow's final netlist was not counted.
+     - Coarse synthesis
+
+The bench on this checkout, which also holds the later bench cases for short flushed records and escaped short copies, passed all 14 items in 337 s (``signoff run --only design,bench``), with 999 input bytes per 1,000 cycles and a longest flush latency of 22 cycles. It covers G1, G2 and G7 only as far as its runs reach, and it does not drive ``test_mode`` or scan. No fault in the gated registers or the reset release was found. G6 is a fault of the specification's text alone, and G8 is a wording fault of the reason.
