@@ -216,3 +216,152 @@ signoff: final
 # holds, from the floorplan's straps.
 power_sources: floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/power_sources.tcl RUN_LOG_NAME_STEM=power_sources POWER_SOURCES=$(WORK)/power_sources.toml
+
+# CLOCK TREE COMPARISON
+# Every clock cell and clock net of Revision B against the base, for example
+# make clock_compare BASE_ODB=<base 6_final.odb> REVB_ODB=<revision 6_final.odb>
+.PHONY: clock_compare test_clock_compare
+
+BASE_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_COMPARE_REPORT ?= $(CURDIR)/build/clock_compare.txt
+COMPARE_CLOCKS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/compare_clock_trees.tcl CLOCK_BASE_ODB=$(BASE_ODB)
+
+clock_compare:
+	@[ -n "$(REVB_ODB)" ] || { echo "clock_compare: name the revision's database with REVB_ODB"; exit 1; }
+	$(COMPARE_CLOCKS) RUN_LOG_NAME_STEM=clock_compare CLOCK_REVB_ODB=$(REVB_ODB) CLOCK_COMPARE_REPORT=$(CLOCK_COMPARE_REPORT)
+
+# The base against itself must pass, and against each damaged copy must fail
+# with the difference that the case is named after.
+test_clock_compare:
+	@mkdir -p build
+	@if $(COMPARE_CLOCKS) RUN_LOG_NAME_STEM=clock_compare_same CLOCK_REVB_ODB=$(BASE_ODB) \
+			CLOCK_COMPARE_REPORT=$(CURDIR)/build/clock_compare_same.txt > /dev/null 2>&1 \
+		&& grep -q "^compare_clock_trees: 0 differences" build/clock_compare_same.txt; then \
+		echo "clock_compare_same: passes as it should"; \
+	else \
+		echo "clock_compare_same: the base differs from itself or the comparison could not run"; exit 1; \
+	fi
+	@for test in tests/cases/clock_compare_*.tcl; do \
+		case=$$(basename $$test .tcl); \
+		$(COMPARE_CLOCKS) RUN_LOG_NAME_STEM=$$case CLOCK_REVB_ODB=$(BASE_ODB) \
+			CLOCK_COMPARE_REPORT=$(CURDIR)/build/$$case.txt DAMAGE=$(CURDIR)/$$test > /dev/null 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL  $${case#clock_compare_} " build/$$case.txt \
+			&& grep -q "^compare_clock_trees: [1-9][0-9]* differences" build/$$case.txt; then \
+			echo "$$case: fails as it should"; \
+		else \
+			echo "$$case: the comparison missed the damage"; exit 1; \
+		fi; \
+	done
+
+# HAND-OFF VIEWS
+# One revision at a time from its final database, for example
+# make views VIEW_RESULTS=<results dir> VIEW_SDC=<sdc> VIEW_OUT=build/views/revb
+.PHONY: views check_views test_views
+
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_SDC ?= $(CURDIR)/constraints/kediri_dce.sdc
+VIEW_OUT ?= $(CURDIR)/build/views/base
+VIEW_DIR = $(abspath $(VIEW_OUT))
+VIEW_ODB = $(abspath $(VIEW_RESULTS))/6_final.odb
+VIEW = $(ORFS) run VIEW_ODB=$(VIEW_ODB) VIEW_OUT=$(VIEW_DIR) LOG_DIR=$(VIEW_DIR)/logs
+
+# sta runs in place of openroad, so that it gets the flow's library lists.
+VIEW_STA = $(VIEW) OPENROAD_EXE=$(shell command -v sta)
+
+views:
+	@for file in $(VIEW_ODB) $(VIEW_RESULTS)/6_final.gds $(VIEW_SDC); do \
+		[ -f $$file ] || { echo "views: $$file is missing"; exit 1; }; \
+	done
+	@if grep -q 'set_driving_cell.*\\$$' $(VIEW_SDC); then echo "views: a set_driving_cell line of $(VIEW_SDC) goes on"; exit 1; fi
+	mkdir -p $(VIEW_DIR)/logs
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/kediri_dce.gds
+	{ echo "# Made by make views from $(VIEW_SDC) without its set_driving_cell lines"; \
+		grep -v '^[[:space:]]*set_driving_cell' $(VIEW_SDC); } > $(VIEW_DIR)/kediri_dce_models.sdc
+	$(VIEW) RUN_SCRIPT=$(CURDIR)/scripts/view_abstract.tcl RUN_LOG_NAME_STEM=abstract
+	for corner in slow typ fast; do \
+		$(VIEW) RUN_SCRIPT=$(CURDIR)/scripts/view_corner.tcl RUN_LOG_NAME_STEM=corner_$$corner \
+			VIEW_CORNER=$$corner VIEW_TIMING_SDC=$(VIEW_DIR)/kediri_dce_models.sdc || exit 1; \
+	done
+	for mode in func shift; do \
+		$(VIEW) RUN_SCRIPT=$(CURDIR)/scripts/view_mode.tcl RUN_LOG_NAME_STEM=mode_$$mode \
+			VIEW_MODE=$$mode VIEW_SDC=$(abspath $(VIEW_SDC)) || exit 1; \
+	done
+	$(MAKE) --no-print-directory check_views VIEW_RESULTS=$(VIEW_RESULTS)
+
+# The abstract against the final layout, each Liberty model alone in sta
+# against the abstract, and each mode's SDC on the netlist in sta.
+check_views:
+	@failed=0; \
+	$(VIEW) RUN_SCRIPT=$(CURDIR)/scripts/view_check_lef.tcl RUN_LOG_NAME_STEM=check_lef \
+		> /dev/null 2>&1 || failed=1; \
+	$(VIEW_STA) RUN_SCRIPT=$(CURDIR)/scripts/view_check_liberty.tcl RUN_LOG_NAME_STEM=check_liberty \
+		> /dev/null 2>&1 || failed=1; \
+	for mode in func shift; do \
+		$(VIEW_STA) RUN_SCRIPT=$(CURDIR)/scripts/view_check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_$$mode \
+			VIEW_MODE=$$mode > /dev/null 2>&1 || failed=1; \
+	done; \
+	cat $(VIEW_DIR)/logs/check_lef.log $(VIEW_DIR)/logs/check_liberty.log \
+		$(VIEW_DIR)/logs/check_sdc_func.log $(VIEW_DIR)/logs/check_sdc_shift.log | grep -E "^(pass|FAIL)  "; \
+	if [ $$failed -ne 0 ]; then echo "check_views: FAIL"; exit 1; fi; \
+	echo "check_views: pass"
+
+# Each case damages a copy of the views, and the check named after the case
+# must fail on it.
+test_views:
+	@for test in tests/cases/views_*.tcl; do \
+		case=$$(basename $$test .tcl); \
+		rm -rf build/$$case && mkdir -p build/$$case && \
+		cp $(VIEW_DIR)/kediri_dce.lef $(VIEW_DIR)/kediri_dce.v $(VIEW_DIR)/kediri_dce_*.lib \
+			$(VIEW_DIR)/kediri_dce_func.sdc $(VIEW_DIR)/kediri_dce_shift.sdc build/$$case/ && \
+		tclsh $$test build/$$case || { echo "$$case: the damage could not be applied"; exit 1; }; \
+		$(MAKE) --no-print-directory check_views VIEW_RESULTS=$(VIEW_RESULTS) VIEW_OUT=build/$$case > build/$$case.log 2>&1; \
+		if grep -q "^FAIL  $${case#views_} " build/$$case.log && grep -q "^check_views: FAIL" build/$$case.log; then \
+			echo "$$case: fails as it should"; \
+		else \
+			echo "$$case: the check missed the damage"; exit 1; \
+		fi; \
+	done
+
+# REVISION B
+# The ECO runs on the base's final database in BASE, by default this
+# checkout's own, which it builds first. Its results go to build/revb.
+BASE ?= $(RESULTS)
+REVB = $(CURDIR)/build/revb
+REVB_SDC = $(CURDIR)/constraints/kediri_dce_revb.sdc
+REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(REVB) \
+	RESULTS_DIR=$(REVB)/results \
+	LOG_DIR=$(REVB)/logs \
+	REPORTS_DIR=$(REVB)/reports \
+	OBJECTS_DIR=$(REVB)/objects
+REVB_BASE_BUILD = $(if $(filter $(abspath $(RESULTS)),$(abspath $(BASE))),final)
+
+.PHONY: revb revb_eco revb_final revb_timing revb_signoff
+
+revb: revb_final
+	$(MAKE) revb_timing
+
+revb_eco: $(REVB_BASE_BUILD)
+	@for file in 6_final.odb 6_final.spef; do [ -f $(BASE)/$$file ] || { echo "revb: $(BASE)/$$file is missing"; exit 1; }; done
+	rm -rf $(REVB)
+	$(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl RUN_LOG_NAME_STEM=revb \
+		REVB_BASE=$(abspath $(BASE)) REVB_SDC_FILE=$(REVB_SDC) REVB_REPORT=$(REVB)/revb_cells.txt
+
+revb_final: revb_eco
+	$(REVB_ORFS) do-finish do-gds
+
+# Worst slack of the base and of the ECO, both with Revision B's constraints
+# and each with its own extracted parasitics.
+revb_timing:
+	@rm -f $(REVB)/revb_timing.txt
+	@for stage in $(abspath $(BASE)) $(REVB)/results; do \
+		$(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revb_timing.tcl RUN_LOG_NAME_STEM=revb_timing \
+			REVB_TIMING_DIR=$$stage REVB_SDC_FILE=$(REVB_SDC) >> $(REVB)/revb_timing.log 2>&1 || exit 1; \
+		grep "^slack " $(REVB)/logs/revb_timing.log >> $(REVB)/revb_timing.txt || exit 1; \
+	done; cat $(REVB)/revb_timing.txt
+
+revb_signoff: revb
+	signoff run signoff/kediri_dce_revb.toml -D base=$(BASE) --out $(CURDIR)/build/signoff-revb

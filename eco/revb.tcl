@@ -1,0 +1,373 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set base $::env(REVB_BASE)
+set report_file $::env(REVB_REPORT)
+set limit 1500
+
+# BASE DATABASE
+read_db $base/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(FASTROUTE_TCL)
+
+# The base's one extraction serves both corners. Port budgets count from the
+# registers' mean clock arrival, so the constraints come after it.
+read_spef $base/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(REVB_SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Worst setup and hold slack at each corner, in ns.
+proc slack_line {label} {
+  set line [format "%-8s" $label]
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach {side name} {max setup min hold} {
+      append line [format "  %s %s %7.3f" $name $corner [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
+    }
+  }
+  return $line
+}
+
+set timing_before [slack_line base]
+puts $timing_before
+
+# SNAPSHOT
+# Every cell of the base but fill, with its master and place, and the clock
+# cells and macros that must come through unchanged.
+proc is_fill {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+
+proc is_clock_cell {inst} {
+  if {[string match clkload* [$inst getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set before {}
+set frozen {}
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    continue
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  if {[[$inst getMaster] isBlock] || [is_clock_cell $inst]} {
+    lappend frozen [$inst getName]
+  }
+}
+puts "Base: [dict size $before] cells, [llength $frozen] clock cells and macros"
+
+# INCREMENTAL START
+remove_fillers
+global_route -start_incremental
+
+# EGRESS PINS SOUTH
+# Every fmt_ pin moves down the east edge by one distance, the least whole
+# number of Metal3 tracks that puts the topmost 10 um below mid-height, so
+# order and spacing stay those of the base.
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set layer [[ord::get_db_tech] findLayer Metal3]
+set pitch [lindex [[$block findTrackGrid $layer] getGridPatternY 0] 2]
+set egress [lsort [lmap bterm [$block getBTerms] {expr {[string match fmt_* [$bterm getName]] ? $bterm : [continue]}}]]
+set top 0
+foreach bterm $egress {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set top [expr {max($top, [$box yMax])}]
+    }
+  }
+}
+set shift [expr {int(ceil(double($top - ($middle - 10 * $dbu)) / $pitch)) * $pitch}]
+foreach bterm $egress {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    lassign $box layer x1 y1 x2 y2
+    odb::dbBox_create $bpin $layer $x1 [expr {$y1 - $shift}] $x2 [expr {$y2 - $shift}]
+  }
+  $bpin setPlacementStatus PLACED
+}
+puts [format "Egress pins: %d moved %.2f um south" [llength $egress] [expr {double($shift) / $dbu}]]
+
+# PORT CELLS
+# The buffer or hold cell on each egress port follows its pin.
+set moved_ports {}
+foreach bterm $egress {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y - $shift}]
+    $inst setPlacementStatus PLACED
+    lappend moved_ports [$inst getName]
+  }
+}
+puts "Port cells: [llength $moved_ports] moved with their pins"
+
+# PARASITICS FOR THE REPAIR
+# Nets of moved cells get placement estimates, and every other net keeps the
+# base's extracted values. The base SPEF is read again without the moved nets,
+# since a net that it names would keep its old wire.
+proc touched_nets {names} {
+  set nets {}
+  foreach name $names {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+set touched [touched_nets $moved_ports]
+set spef_in [open $base/6_final.spef]
+set spef_out [open $::env(RESULTS_DIR)/revb_base.spef w]
+set names {}
+set skip 0
+while {[gets $spef_in line] >= 0} {
+  if {[string match {\*D_NET *} $line]} {
+    set key [lindex $line 1]
+    set name [string map {\\ {}} [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]]
+    set skip [dict exists $touched $name]
+  } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} {
+    dict set names $key $name
+  }
+  if {!$skip} {
+    puts $spef_out $line
+  }
+  if {$skip && [string match {\*END*} $line]} {
+    set skip 0
+  }
+}
+close $spef_in
+close $spef_out
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/revb_base.spef
+puts [slack_line moved]
+
+# REPAIR
+# Clock cells and their nets are held, and no buffer is taken out, so that
+# the base's cells all survive. A held macro would stop buffering ahead of
+# its pins, and the resizer neither sizes nor moves one anyway.
+set clock_cells [lmap name $frozen {expr {[[[$block findInst $name] getMaster] isBlock] ? [continue] : $name}}]
+set_dont_touch [lmap name $clock_cells {get_cells $name}]
+foreach inst $clock_cells {
+  foreach iterm [[$block findInst $inst] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+repair_design
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -skip_buffer_removal
+set timing_repaired [slack_line repair]
+puts $timing_repaired
+
+# CHANGES SO FAR
+# A cell is added when its name is new, resized when its master changed and
+# moved when only its place or orientation did. Each counts once.
+proc changes {} {
+  global before
+  set found [dict create added {} resized {} moved {} removed {}]
+  set seen {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_fill $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    dict set seen $name 1
+    if {![dict exists $before $name]} {
+      dict lappend found added $name
+      continue
+    }
+    lassign [dict get $before $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} {
+      dict lappend found resized $name
+    } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      dict lappend found moved $name
+    }
+  }
+  dict for {name entry} $before {
+    if {![dict exists $seen $name]} {
+      dict lappend found removed $name
+    }
+  }
+  return $found
+}
+
+# INCREMENTAL PLACEMENT
+# The base's unchanged cells are locked, so only new, resized and moved cells
+# are legalized. They get back their own status afterwards.
+set changed [changes]
+set free [concat [dict get $changed added] [dict get $changed resized] $moved_ports]
+foreach name $free {
+  dict set loose $name 1
+}
+dict for {name entry} $before {
+  if {![dict exists $loose $name]} {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name entry} $before {
+  [$block findInst $name] setPlacementStatus [lindex $entry 4]
+}
+check_placement -verbose
+puts [slack_line placed]
+
+# INCREMENTAL ROUTING
+# Every net on a changed cell or a moved pin loses its wires and is routed
+# again.
+set changed [changes]
+set rerouted [touched_nets [concat [dict get $changed added] [dict get $changed resized] [dict get $changed moved]]]
+foreach bterm $egress {
+  dict set rerouted [[$bterm getNet] getName] [$bterm getNet]
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Nets rerouted: [dict size $rerouted]"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/revb_congestion.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+# ANTENNAS AND DETAILED ROUTING
+# Diodes go in with the base's cells locked, and the router runs again while
+# check_antennas finds violations, three times at most.
+proc lock_base {status} {
+  global before block
+  dict for {name entry} $before {
+    [$block findInst $name] setPlacementStatus [expr {$status eq "" ? [lindex $entry 4] : $status}]
+  }
+}
+
+# The router can stop on a pin of an untouched net that finds no access
+# point past the net's old wires (DRT-1231). Those nets lose their wires too,
+# and the router starts again.
+proc route {} {
+  global block route_log
+  set route_log ""
+  set arguments [list -output_drc $::env(REPORTS_DIR)/revb_route_drc.rpt -output_maze $::env(RESULTS_DIR)/revb_maze.log -verbose 1]
+  for {set attempt 1} {[catch {tee -variable route_log [list detailed_route {*}$arguments]} message]} {incr attempt} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt > 3 || [llength $pins] == 0} {
+      error "Revision B: detailed routing failed: $message"
+    }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set pin [string map {\\ {}} $pin]
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "Pin $pin has no access point: net [$net getName] loses its wires"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+}
+
+lock_base LOCKED
+repair_antennas -iterations 5
+lock_base ""
+set start [clock seconds]
+route
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  lock_base LOCKED
+  repair_antennas
+  lock_base ""
+  route
+}
+puts [format "Detailed routing: %.1f minutes on %d threads" [expr {([clock seconds] - $start) / 60.0}] [ord::thread_count]]
+check_antennas -report_file $::env(REPORTS_DIR)/revb_antennas.log
+if {![design_is_routed]} {
+  error "Revision B: the design has unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# CELL COUNT
+# No clock cell or macro may change, nor any base cell disappear, and the
+# added, resized and moved cells together stay within the limit.
+set changed [changes]
+set failures {}
+foreach name $frozen {
+  foreach kind {added resized moved removed} {
+    if {$name in [dict get $changed $kind]} {
+      lappend failures "clock cell or macro $name $kind"
+    }
+  }
+}
+foreach name [dict get $changed removed] {
+  lappend failures "base cell $name removed"
+}
+set total 0
+foreach kind {added resized moved} {
+  incr total [llength [dict get $changed $kind]]
+}
+if {$total > $limit} {
+  lappend failures "$total changed cells, over the limit of $limit"
+}
+
+set masters {}
+foreach name [dict get $changed added] {
+  dict incr masters [[[$block findInst $name] getMaster] getName]
+}
+set report [open $report_file w]
+puts $report "Revision B changed cells, against $base/6_final.odb"
+puts $report ""
+foreach kind {added resized moved removed} {
+  puts $report [format "%-8s %5d" $kind [llength [dict get $changed $kind]]]
+}
+puts $report [format "%-8s %5d (limit %d)" total $total $limit]
+puts $report ""
+puts $report "Added by master: [lsort -stride 2 -index 0 $masters]"
+puts $report "Moved with the egress pins: [llength $moved_ports]"
+puts $report "Clock cells and macros checked: [llength $frozen]"
+puts $report ""
+puts $report "Worst slack in ns on the base's extraction, with placement estimates on the"
+puts $report "nets that the repair saw change:"
+puts $report $timing_before
+puts $report $timing_repaired
+puts $report ""
+if {[llength $failures] > 0} {
+  puts $report "FAIL"
+  foreach failure $failures {
+    puts $report "  $failure"
+  }
+} else {
+  puts $report "PASS"
+}
+close $report
+puts [exec cat $report_file]
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+if {[llength $failures] > 0} {
+  error "Revision B: [join $failures {; }]"
+}
