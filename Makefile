@@ -369,3 +369,31 @@ revb_timing:
 
 revb_signoff: revb
 	signoff run signoff/kediri_dce_revb.toml -D base=$(BASE) --out $(CURDIR)/build/signoff-revb
+
+# FOUR-STATE NETLIST CHECK
+# The xcheck testbench on a final netlist, for example
+# make xcheck_netlist NETLIST=<6_final.v>
+.PHONY: xcheck_netlist test_xcheck_netlist
+
+NETLIST ?= $(RESULTS)/6_final.v
+
+xcheck_netlist:
+	python3 scripts/xcheck.py --netlist $(NETLIST) --work build/xcheck_netlist
+
+# Each case writes a damaged copy of the netlist and names the port that it
+# spoils. The check must fail with that port among its unknowns.
+test_xcheck_netlist:
+	@for test in tests/cases/xcheck_netlist_*.py; do \
+		case=$$(basename $$test .py); \
+		mkdir -p build/$$case; \
+		if ! port=$$(python3 $$test $(NETLIST) build/$$case/damaged.v); then \
+			echo "$$case: the damage could not be made"; exit 1; \
+		fi; \
+		python3 scripts/xcheck.py --netlist build/$$case/damaged.v --work build/$$case > build/$$case.log 2>&1; \
+		if tail -1 build/$$case.log | grep -q "FAIL$$" && ! grep -q "could not run" build/$$case.log \
+			&& grep -q "^unknown $$port " build/$$case.log; then \
+			echo "$$case: fails as it should"; \
+		else \
+			echo "$$case: the check missed the damage"; exit 1; \
+		fi; \
+	done

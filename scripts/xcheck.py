@@ -21,6 +21,30 @@ SRAM_FILES = [
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
 
+# NETLIST FLOPS
+# Every flop of the netlist is simulated on a model built from the kit's own
+# primitives with 100 ps on Q. With the clock tree at zero delay, the kit's
+# models let a flop deep in the tree take the value that a flop nearer the root
+# loaded on the same edge, so the east port words differ from the RTL's.
+FLOP_DATA = {
+    "sg13g2_sdfrbpq_1": "ihp_mux2 (data, D, SCD, SCE);",
+    "sg13g2_sdfrbpq_2": "ihp_mux2 (data, D, SCD, SCE);",
+    "sg13g2_dfrbpq_1": "buf (data, D);",
+    "sg13g2_dfrbpq_2": "buf (data, D);",
+}
+FLOP_MODEL = """
+module xcheck_{name} (Q, CLK, D, RESET_B{scan});
+  output Q;
+  input CLK, D, RESET_B{scan};
+  reg notifier;
+  wire data, reset, state;
+  {data}
+  not (reset, RESET_B);
+  ihp_dff_r (state, notifier, CLK, data, reset, 1'b0);
+  buf #0.1 (Q, state);
+endmodule
+"""
+
 
 def finish(failed, detail):
     print(f"xcheck: {detail}, {'FAIL' if failed else 'PASS'}")
@@ -34,7 +58,7 @@ def run(command, log, what, timeout):
     except subprocess.TimeoutExpired:
         finish(True, f"could not run, {what} took over {timeout} s, see {log}")
     # The kit's cell models use a kind of specify path that Icarus skips with a
-    # message. Only the clock gate is taken from them.
+    # message. The RTL run takes only the clock gate from them.
     lines = [line for line in log.read_text(errors="replace").splitlines()
              if line.strip() and "ifnone with an edge-sensitive path" not in line]
     if result.returncode != 0:
@@ -42,14 +66,78 @@ def run(command, log, what, timeout):
     return lines
 
 
+def prepare_netlist(netlist, work):
+    if not netlist.is_file():
+        finish(True, f"could not run, {netlist} is missing")
+    text = netlist.read_text(errors="replace")
+    nets = set(re.findall(r"^\s*(?:wire|input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", text, re.M))
+    header = re.compile(r"^(\s*)(\w+)(\s+)(\\\S+|\w+)(\s*\()", re.M)
+    cells = {match.group(2) for match in header.finditer(text)} - {"module"}
+
+    # Flops without a delayed model would race, so they stop the run.
+    kit = CELL_MODELS / "sg13g2_stdcell.v"
+    if not kit.is_file():
+        finish(True, f"could not run, {kit} is missing")
+    kit_modules = re.findall(r"^module\s+(\w+)\s*\(([^)]*)\)(.*?)^endmodule", kit.read_text(), re.M | re.S)
+    sequential = {name for name, ports, body in kit_modules if "GCLK" not in ports and re.search(r"\bihp_(dff|latch)", body)}
+    unmodelled = sorted((cells & sequential) - set(FLOP_DATA))
+    if unmodelled:
+        finish(True, f"could not run, no delayed model of {', '.join(unmodelled)}")
+
+    # Instances that share a name with a net are renamed, since Verilog keeps
+    # both in one name space and Icarus rejects such a netlist.
+    renamed = []
+    flops = 0
+
+    def rewrite(match):
+        nonlocal flops
+        indent, cell, space, instance, bracket = match.groups()
+        if cell in FLOP_DATA:
+            flops += 1
+            cell = "xcheck_" + cell[len("sg13g2_"):]
+        if instance in nets:
+            renamed.append(instance)
+            instance += "_cell"
+        return indent + cell + space + instance + bracket
+
+    copy = work / "netlist.v"
+    copy.write_text(header.sub(rewrite, text))
+    models = work / "flops.v"
+    body = "".join(FLOP_MODEL.format(name=name[len("sg13g2_"):], data=data, scan=", SCD, SCE" if "SCD" in data else "")
+                   for name, data in FLOP_DATA.items())
+    models.write_text("`timescale 1ns/10ps\n" + body)
+    print(f"netlist: {netlist}, {len(cells)} cell types, {flops} flops on delayed models, {len(renamed)} instances renamed")
+    return [copy, models]
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Four-state simulation of the RTL after reset.")
+    parser = argparse.ArgumentParser(description="Four-state simulation of the RTL or a netlist after reset.")
     parser.add_argument("--rtl", type=Path, help="folder whose files replace the design's files of the same name")
-    parser.add_argument("--work", type=Path, default=ROOT / "build" / "xcheck")
+    parser.add_argument("--netlist", type=Path, help="flat gate-level netlist simulated in place of the RTL")
+    parser.add_argument("--work", type=Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cycles", type=int, default=6000)
     arguments = parser.parse_args()
     started = time.time()
+    if arguments.rtl and arguments.netlist:
+        finish(True, "could not run, --rtl and --netlist exclude each other")
+    if arguments.work is None:
+        arguments.work = ROOT / "build" / ("xcheck_netlist" if arguments.netlist else "xcheck")
+
+    # NETLIST
+    # Scan ports are held as in functional operation by the testbench, and the
+    # SRAM models are the ones that the RTL run uses.
+    if arguments.netlist:
+        work = arguments.work.resolve()
+        work.mkdir(parents=True, exist_ok=True)
+        sources = prepare_netlist(arguments.netlist.resolve(), work)
+        image = work / "xcheck.vvp"
+        command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xcheck_bench", "-o", str(image)]
+        command += [str(ROOT / "scripts" / "xcheck.sv")] + [str(source) for source in sources]
+        command += [str(SRAM_MODELS / name) for name in SRAM_FILES]
+        command += ["-l", str(CELL_MODELS / "sg13g2_udp.v"), "-l", str(CELL_MODELS / "sg13g2_stdcell.v")]
+        run(command, work / "iverilog.log", "building the simulation", 300)
+        simulate(arguments, image, work, started)
 
     # SOURCES
     design = json.loads((ROOT / "design.json").read_text())
@@ -78,7 +166,10 @@ def main():
     command += [str(SRAM_MODELS / name) for name in SRAM_FILES]
     command += ["-l", str(CELL_MODELS / "sg13g2_udp.v"), "-l", str(CELL_MODELS / "sg13g2_stdcell.v")]
     run(command, work / "iverilog.log", "building the simulation", 300)
+    simulate(arguments, image, work, started)
 
+
+def simulate(arguments, image, work, started):
     # RUN
     if arguments.cycles < 4500:
         finish(True, "could not run, the run needs 4500 cycles to hold both resets alone")
