@@ -27,7 +27,7 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/tapcell.tcl flow/cha
 PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
 CTS_INPUTS = flow/pre_cts.tcl flow/clock_wires.tcl flow/post_cts.tcl $(FLOW_FILES)
 GRT_INPUTS = flow/post_global_route.tcl $(FLOW_FILES)
-ROUTE_INPUTS = flow/pre_route.tcl flow/route_extract.tcl flow/route_repair.tcl $(FLOW_FILES)
+ROUTE_INPUTS = flow/pre_route.tcl flow/route_extract.tcl flow/route_repair.tcl scripts/scale_spef.py $(FLOW_FILES)
 FINAL_INPUTS = $(FLOW_FILES)
 
 # A stage runs again only when the content of its inputs, the stamp of the

@@ -13,9 +13,18 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 }
 source $::env(FASTROUTE_TCL)
 
-# The base's one extraction serves both corners. Port budgets count from the
+# The base's extraction, with its capacitance times 1.12 at the slow corner
+# and 0.88 at the fast one as sign-off takes it. Port budgets count from the
 # registers' mean clock arrival, so the constraints come after it.
-read_spef $base/6_final.spef
+proc read_scaled {spef} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    exec python3 $::env(DESIGN_DIR)/../scripts/scale_spef.py $spef $scaled $factor
+    read_spef -corner $corner $scaled
+  }
+}
+file copy -force $base/6_final.spef $::env(RESULTS_DIR)/revb_start.spef
+read_scaled $::env(RESULTS_DIR)/revb_start.spef
 set ::clock_tree_built 1
 read_sdc $::env(REVB_SDC_FILE)
 
@@ -162,7 +171,7 @@ while {[gets $spef_in line] >= 0} {
 close $spef_in
 close $spef_out
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/revb_base.spef
+read_scaled $::env(RESULTS_DIR)/revb_base.spef
 puts [slack_line moved]
 
 # REPAIR

@@ -212,7 +212,7 @@ foreach port {clk_core clk_servo} {
       set y $root_y
     }
     insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clktrunk_${port}_$step -net_name clktrunk_${port}_$step
+      -buffer_name clktrunk_${port}_$step -net_name clktrunk_net_${port}_$step
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [string match clktrunk_${port}_$step* [[$iterm getInst] getName]]} {
         set net [[driver_of_inst [$iterm getInst]] getNet]

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # The repair works on the routed wires, which run longer than the global
 # route promised where nets were pushed round congestion.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -40,8 +40,8 @@ foreach net [$block getNets] {
 # Slew, capacitance and fanout first, then setup and hold with margins that
 # the new wires must not use up. Clock nets are left alone.
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS
