@@ -210,10 +210,21 @@ test_check_layout: final
 # the own checks on the final layout. RECORD=--record renews runs/signoff.csv.
 SIGNOFF_FULL ?= $(CURDIR)/build/signoff-full
 
+# Every check runs even when an earlier one fails, and the target fails at
+# the end if any did.
+REVB_ODB_BUILT = $(CURDIR)/build/revb/results/6_final.odb
+SIGNOFF_CHECKS = check_layout test_check_layout clock_report test_clock_report scan_shift test_scan_shift \
+	fsm test_fsm xcheck test_xcheck xcheck_netlist test_xcheck_netlist views test_views
+REVB_CHECKS = "revb_signoff" "clock_compare REVB_ODB=$(REVB_ODB_BUILT)" "test_clock_compare" \
+	"scan_shift SCAN_ODB=$(REVB_ODB_BUILT)" "xcheck_netlist NETLIST=$(CURDIR)/build/revb/results/6_final.v" \
+	"views VIEW_RESULTS=$(CURDIR)/build/revb/results VIEW_SDC=$(CURDIR)/constraints/kediri_dce_revb.sdc VIEW_OUT=$(CURDIR)/build/views/revb"
+
 signoff: final
-	signoff run signoff/kediri_dce.toml --out $(SIGNOFF_FULL) $(RECORD)
-	$(MAKE) check_layout test_check_layout clock_report test_clock_report scan_shift test_scan_shift
-	$(MAKE) fsm test_fsm xcheck test_xcheck
+	@failed=""; \
+	signoff run signoff/kediri_dce.toml --out $(SIGNOFF_FULL) $(RECORD) || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(REVB_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # FEED POINTS
 # Writes the feed points that the [power] table of the sign-off configuration

@@ -285,9 +285,11 @@ proc route {} {
     }
     global_route -start_incremental
     foreach {line pin} $pins {
-      set pin [string map {\\ {}} $pin]
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+      }
       set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
       puts "Pin $pin has no access point: net [$net getName] loses its wires"
       if {[$net getWire] ne "NULL"} {
