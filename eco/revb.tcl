@@ -300,6 +300,9 @@ proc route {} {
   }
 }
 
+# The clock nets were held only for the repair. Rerouted, they may need
+# diodes as well.
+unset_dont_touch [get_nets -hierarchical *]
 lock_base LOCKED
 repair_antennas -iterations 5
 lock_base ""

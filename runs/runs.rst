@@ -116,4 +116,45 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - not routed
      - not recorded
      - not recorded
+   * - Tenth (RTL before clock gating; :doc:`column_foot`)
+     - ``a000cf4`` without the index queue in the egress strip
+     - global route, repair; stopped in hold repair (GRT-0232)
+     - +0.003 (tree)
+     - 0.00
+     - +0.050 (tree)
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+   * - Eleventh (gated RTL, strip under the column at half density)
+     - ``28110bb`` RTL, strip of :doc:`column_foot`
+     - global route; stopped
+     - +0.003 (tree)
+     - 0.00
+     - +0.050 (tree)
+     - 280 after 30 iterations
+     - not routed
+     - not recorded
+     - not recorded
+   * - Twelfth (:doc:`route_twelfth`)
+     - ``8a18f8a``
+     - GDS, repair on the routed database, full sign-off
+     - -2.281 (sign-off)
+     - -113.2 (sign-off)
+     - -0.182 (sign-off, fast)
+     - 0
+     - 0 router
+     - 461,253
+     - 23,083 (and 109,909 fill)
+   * - Thirteenth (passage 100 um, clock pins below it; :doc:`column_foot`)
+     - ``8a18f8a`` with ``KD_PAIR_PASSAGE = 100`` and the clock pins of the record
+     - GDS, sign-off without drc and mutants; not kept
+     - -2.929 (sign-off)
+     - -237.2 (sign-off)
+     - passes (sign-off)
+     - 0, 43 nets detoured
+     - 0 router
+     - not recorded
+     - not recorded
+
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.

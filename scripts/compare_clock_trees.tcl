@@ -62,6 +62,7 @@ proc trace_clocks {block} {
   set net_clock {}
   set cell_clock {}
   set clock_pins {}
+  set diodes {}
   foreach clock $clocks {
     set port [$block findBTerm $clock]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -93,6 +94,13 @@ proc trace_clocks {block} {
           set driver $pin_name
           continue
         }
+
+        # Antenna diodes are counted apart, since repair may add them to any
+        # net and they carry no clock.
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+          dict incr diodes $clock
+          continue
+        }
         lappend sinks $pin_name
         set master [[$inst getMaster] getName]
         lassign [clock_arcs $master $pin] outputs register
@@ -116,7 +124,7 @@ proc trace_clocks {block} {
       dict set net_clock $net_name $clock
     }
   }
-  return [dict create cells $cells nets $nets clock $net_clock cell_clock $cell_clock clock_pins $clock_pins]
+  return [dict create cells $cells nets $nets clock $net_clock cell_clock $cell_clock clock_pins $clock_pins diodes $diodes]
 }
 
 set base [trace_clocks $base_block]
@@ -241,16 +249,17 @@ lappend lines "Clock tree comparison"
 lappend lines "base      $base_file"
 lappend lines "revision  $revision_file"
 lappend lines ""
-lappend lines [format "%-10s %-9s %12s %12s %12s %12s" clock database "clock cells" "clock nets" "clock pins" "all sinks"]
+lappend lines [format "%-10s %-9s %12s %12s %12s %12s %12s" clock database "clock cells" "clock nets" "clock pins" "all sinks" "diodes"]
 foreach clock $clocks {
   foreach {label trace} [list base $base revision $revision] {
     set cell_count [llength [lsearch -all [dict values [dict get $trace cell_clock]] $clock]]
     set pins [expr {[dict exists $trace clock_pins $clock] ? [dict get $trace clock_pins $clock] : 0}]
-    lappend lines [format "%-10s %-9s %12d %12d %12d %12d" $clock $label $cell_count [count_nets $trace $clock] $pins [count_sinks $trace $clock]]
+    set diode_count [expr {[dict exists $trace diodes $clock] ? [dict get $trace diodes $clock] : 0}]
+    lappend lines [format "%-10s %-9s %12d %12d %12d %12d %12d" $clock $label $cell_count [count_nets $trace $clock] $pins [count_sinks $trace $clock] $diode_count]
   }
 }
 lappend lines ""
-lappend lines "Compared: every clock cell (master, location, orientation, placement status) and every clock net (driver and sinks)."
+lappend lines "Compared: every clock cell (master, location, orientation, placement status) and every clock net (driver and sinks). Antenna diodes on clock nets are counted, not compared."
 lappend lines "Sinks on new instances: [llength $added_sinks]"
 foreach sink [lrange $added_sinks 0 19] {
   lappend lines "added $sink"
