@@ -16,6 +16,12 @@ proc flop_behind {net} {
 set port [$block findBTerm "scan_out\[7\]"]
 set last [flop_behind [$port getNet]]
 set input [[$block findBTerm "scan_in\[7\]"] getNet]
+foreach iterm [$input getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set input [[$inst findITerm X] getNet]
+  }
+}
 set first ""
 set second ""
 foreach iterm [$input getITerms] {
@@ -28,7 +34,7 @@ foreach iterm [[[$first findITerm Q] getNet] getITerms] {
     set second [$iterm getInst]
   }
 }
-if {![string match *stage1* [$first getName]]} {
+if {![regexp {(stage1|sample1)} [$first getName]]} {
   error "chain 7 starts on [$first getName]"
 }
 
