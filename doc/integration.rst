@@ -5,7 +5,7 @@ Kediri-DCE is delivered as one hard block, ``kediri_dce``, with 150 signal pins 
 
 For each revision ``make views`` gives GDS, LEF (an abstract with pins and blockages), Liberty timing models at the slow, typical and fast corners (each written in a session of its own from the SDC without its driving cells), the netlist, SPEF at each corner and the SDC of each mode. The three SPEF files come from the kit's one set of extraction rules, which has no corner models. The Liberty models cover the func mode only.
 
-What was run for these notes: sign-off in func and shift on the twelfth run's layout, the own clock report, the scan shift on the final netlist, and the four-state check on the RTL and on the final netlist. Chip-level timing with these views was not run.
+What was run for these notes: sign-off in func and shift on the twelfth run's layout and on Revision B's, the own clock report, the scan shift on both final netlists, the four-state check on the RTL and on both final netlists, and ``make views`` with its own read-back checks for both revisions. Chip-level timing with these views was not run, and neither revision is signed off (setup, slew and the clock tree are open).
 
 Pins
 ----

@@ -157,4 +157,15 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - not recorded
      - not recorded
 
+   * - Revision B ECO on the twelfth run (:doc:`revb_eco`)
+     - ``c90f78a``
+     - ECO, GDS, full sign-off
+     - -0.705 (sign-off)
+     - -9.357 (sign-off)
+     - passes (sign-off)
+     - not run
+     - 0 router, no DRC marker
+     - 463,060
+     - 253 changed
+
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.
