@@ -42,11 +42,11 @@ Every figure below comes from the twelfth run (`runs/route_twelfth.rst`), built 
 | power, sustained workload | reported | 57.4 mW (52.4 mW before clock gating, sixth run) | sign-off power, twelfth run, `8a18f8a` |
 | DRC (kit decks), LVS | no marker, clean | no marker (NBL.d and NW.b1 cleared); LVS clean | sign-off drc and lvs, twelfth run, `8a18f8a` |
 | sign-off in func and shift | SIGNOFF PASS | SIGNOFF FAIL on two DRC pending rows with nothing left to fail (since removed); drc passes; slack, clocks and electrical open; 25 checks pass | twelfth run, `8a18f8a`, `runs/signoff.csv` |
-| Revision B, cells added, resized or moved | at most 1,500 | 253 (151 added, 23 resized, 79 moved) | `make revb`, ECO on the twelfth run |
-| Revision B, setup, hold and recovery, every mode and corner | not negative | setup -0.705 ns (37 endpoints); hold and recovery pass | sign-off slack on Revision B, ECO on the twelfth run |
-| Revision B, slew and capacitance | Liberty's limits | 46 and 17 pins over at the slow corner | sign-off electrical on Revision B, ECO on the twelfth run |
-| Revision B, clock tree against the base | identical | identical: 1,780 clock cells, 1,515 clock nets | `make clock_compare`, `runs/clock_compare.txt` |
-| Revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack, clocks and electrical open with every miss in `signoff/pending`, recorded in `runs/signoff.csv` | `signoff run signoff/kediri_dce_revb.toml`, ECO on the twelfth run |
+| Revision B, cells added, resized or moved | at most 1,500 | 253 (151 added, 23 resized, 79 moved) | `make revb`, ECO (`c90f78a`) on the twelfth run (`8a18f8a`) |
+| Revision B, setup, hold and recovery, every mode and corner | not negative | setup -0.705 ns (37 endpoints); hold and recovery pass | sign-off slack on Revision B, ECO (`c90f78a`) on the twelfth run (`8a18f8a`) |
+| Revision B, slew and capacitance | Liberty's limits | 46 and 17 pins over at the slow corner | sign-off electrical on Revision B, ECO (`c90f78a`) on the twelfth run (`8a18f8a`) |
+| Revision B, clock tree against the base | identical | identical: 1,780 clock cells, 1,515 clock nets | `make clock_compare`, ECO (`c90f78a`) on the twelfth run (`8a18f8a`), `runs/clock_compare.txt` |
+| Revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack, clocks and electrical open with every miss in `signoff/pending`, recorded in `runs/signoff.csv` | `signoff run signoff/kediri_dce_revb.toml`, ECO (`c90f78a`) on the twelfth run (`8a18f8a`) |
 
 The block is not signed off, and release 1.0 is not named. Every miss stands in `signoff/pending` with its figure and cause, the own checks' too.
 
