@@ -44,4 +44,34 @@ On the gated RTL (twelfth run's sign-off) the check passes with 26 of 30 caught 
     survivor 9 (all): rtl/kd_match.sv:127: u_match.advanced stuck at 1
     survivor 25 (all): rtl/kd_encoder.sv:326: u_encoder.parse_is_byte stuck at 1
 
-``advanced`` now also enables the clock gate of the bucket's saved lookup, and ``parse_is_byte`` feeds the encoder's parse stage behind its gate. Neither has been worked through yet, and neither has a better test. They stay open.
+``advanced`` now also enables the clock gate of the bucket's saved lookup, and ``parse_is_byte`` feeds the encoder's parse stage behind its gate. We worked both through the RTL and applied each by hand in a scratch copy of the RTL, as above.
+
+Survivor 9 can be seen at the ports. When the pipeline hold rises, the head-table read of the byte behind the held bucket stage has already been issued, and the capture flop loads its data at the first held edge. The real design then serves the held lookup from the saved copy. With ``advanced`` stuck at 1 it takes the next byte's bucket instead, so a match of the held byte is lost and its bucket is written back with the other byte's candidates. Before the addition below, the bench held such a lookup 18 times (15 in ``credits``, 2 in ``short`` and 1 in ``workload``). Each held byte was plain or periodic data for which neither bucket gave a usable candidate, so no output changed. The mutant's other load, the saved compare of the ways, changed a stage-5 compare three times in the two ``resets`` runs, also without effect.
+
+- The frozen records of the ``credits`` run now end with five records of 60 plain bytes, each with its bytes 1 to 6 repeated at place 13 to 17. Each freeze holds byte 15 in the bucket stage, so the record with the repeat at 15 starts its copy at that byte only if the held lookup keeps its own bucket. The output is compared with the model bit for bit.
+
+With the mutant applied by hand the ``credits`` run fails on data word 2282 (``data d832b03878101c14``, expected ``d99038203828831f``) and five words after it, and the other nine runs pass. The unmutated RTL passes all ten runs. The ``credits`` run grows from 45,628 to 46,840 cycles, and the bench figures are unchanged.
+
+Survivor 25 is left, and we found no stimulus that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Mutant
+     - Why no port can show it
+     - Hand-applied run
+   * - 25, ``kd_encoder``: ``parse_is_byte`` stuck at 1
+     - The flop differs only for a marker (an empty record or a file mark) and in cycles without a valid item. It selects the raw byte field, which is used in scheme 2 and on a switch to scheme 2 at an early check. A marker is a record of its own, so it meets scheme 1 with no copy running, since the last item of the record before it restored scheme 1 and ended any copy. In a cycle without a valid item ``sy_valid`` is low and the packer takes nothing.
+     - 128 markers reached the parse stage over the ten runs, none in scheme 2 or at an early switch, and the flop never differed in an empty cycle of scheme 2; all ten runs pass
+
+Survivor 25 is not proven formally. The argument rests on the RTL as read and on the hand-applied runs.
+
+With the new records the check passes with 27 of 30 caught (90%, bar 85%) and 18 of 20 control mutants (90%, bar 70%). Its table gives mutant 9 as caught by the ``credits`` run, and the five survivors keep their numbers::
+
+    9,all,caught,test=credits,rtl/kd_match.sv:127: u_match.advanced stuck at 1
+    survivor 25 (all): rtl/kd_encoder.sv:326: u_encoder.parse_is_byte stuck at 1
+    survivor 28 (all): rtl/kd_match_bucket.sv:136: bit 0 of a constant inverted in 'count >= 2'(WAYS)', in the logic of u_match.u_bucket.inserted (Yosys's $ge, pin B, bit 0 of 2)
+    survivor 31 (all): rtl/kd_encoder.sv:197: u_encoder.copy_escapes_short[3] stuck at 0 in 'copy_gain(copy_short_count, MARGIN) + copy_escapes_short', in the logic of u_encoder.copy_margin (Yosys's $add, pin B, bit 3 of 4)
+    survivor 92 (control): rtl/kd_match_lookahead.sv:115: u_match.u_lookahead.issue stuck at 1 as the condition of 'end else if (issue && i < 2) begin', in the logic of u_match.u_lookahead.slot_flush
+    survivor 108 (control): rtl/kd_staging.sv:257: u_staging.access_valid is never reset

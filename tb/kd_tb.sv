@@ -1958,6 +1958,17 @@ module kd_tb;
     return record_packet(KEEP_FULL, 1'b0);
   endfunction
 
+  // Plain bytes with six bytes from the record's start repeated at a chosen
+  // place. The freeze holds byte 15 of such a record in the bucket stage after
+  // the head-table read of byte 16 has come back, so a held lookup must keep
+  // its own bucket to find the repeat placed there.
+  function automatic host_packet repeat_record(int place);
+    add_plain(place);
+    for (int i = 0; i < 6; i++) build.push_back(build[1 + i]);
+    add_plain(60 - build.size());
+    return record_packet(KEEP_FULL, 1'b0);
+  endfunction
+
   // Every record here is flushed, so its first word needs the segment of the
   // record two back. Credits come one at a time only while the host is
   // stalled, and stop as soon as that segment is sent and the pipeline runs
@@ -1971,6 +1982,7 @@ module kd_tb;
     credit_stalled = 1'b1;
     for (int run = 0; run < 12; run++) send(lane_record(run));
     for (int place = 5; place < 8; place++) send(count_record(place, 4));
+    for (int place = 13; place < 18; place++) send(repeat_record(place));
     wait_host_idle(60000, "records frozen at their first word");
     credit_stalled = 1'b0;
     credit_always = 1'b1;
