@@ -21,11 +21,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # STAGE INPUTS
 VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 export VERILOG_FILES
-FLOW_FILES = flow/config.mk constraints/kediri_dce.sdc
+FLOW_FILES = flow/config.mk flow/corner_rc.tcl constraints/kediri_dce.sdc
 SYNTH_INPUTS = $(VERILOG_FILES) flow/synth.tcl $(FLOW_FILES)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/tapcell.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(FLOW_FILES)
 PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
-CTS_INPUTS = flow/pre_cts.tcl flow/clock_wires.tcl flow/post_cts.tcl $(FLOW_FILES)
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl $(FLOW_FILES)
 GRT_INPUTS = flow/post_global_route.tcl $(FLOW_FILES)
 ROUTE_INPUTS = flow/pre_route.tcl flow/route_extract.tcl flow/route_repair.tcl scripts/scale_spef.py $(FLOW_FILES)
 FINAL_INPUTS = $(FLOW_FILES)
@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds report picture check_floorplan test_check_floorplan clock_report test_clock_report ci clean
+.PHONY: all synth floorplan place cts grt route final gds report rc_fit picture check_floorplan test_check_floorplan clock_report test_clock_report ci clean
 
 all: place
 
@@ -76,6 +76,14 @@ final gds: route
 # PLACEMENT REPORT
 report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# WIRE RC FIT
+# Per-layer values for flow/corner_rc.tcl from the routed wires and their
+# extraction, before the repair after routing.
+rc_fit:
+	RC_ODB=$(RESULTS)/5_2_route_unrepaired.odb RC_LENGTHS=$(WORK)/wire_lengths.csv \
+		openroad -no_init -exit scripts/wire_lengths.tcl > $(WORK)/logs/wire_lengths.log
+	python3 scripts/fit_rc.py $(WORK)/wire_lengths.csv $(RESULTS)/5_2_route.spef
 
 # LAYOUT PICTURE
 # The routing layers of the final GDS, as committed to runs/.

@@ -53,7 +53,7 @@ export KD_MATCH_CHANNEL = 150
 export KD_BANK_CHANNEL = 100
 export KD_BANK_SIDE = 5
 export KD_MACRO_GAP = 2.4
-export KD_PAIR_PASSAGE = 70
+export KD_PAIR_PASSAGE = 100
 export KD_EAST_STRIP = 250
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -61,6 +61,7 @@ export POST_TAPCELL_TCL = $(FLOW_DIR)/channels.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
+export PRE_RESIZE_TCL = $(FLOW_DIR)/corner_rc.tcl
 export SKIP_REPAIR_TIE_FANOUT = 1
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -83,26 +84,28 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export SCAN_CHAINS = 8
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# A clock gate whose flops span more than this half-perimeter in um, or
+# number more than this count, is cloned near each group of them before the
+# tree is built. A gated tree of 48 flops keeps its root at 8 loads or fewer
+# without branch-point buffers, which delay every level.
+export KD_GATE_SPAN = 300
+export KD_GATE_SINKS = 48
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
-# A buffer at every branch point of the H-tree keeps each driver at 8 loads
-# or fewer. Without it the roots of the smaller gated trees drove all 16 of
-# their leaf clusters.
-export CTS_BRANCH_DISTANCE = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) -branching_point_buffers_distance $(CTS_BRANCH_DISTANCE) \
-                  -apply_ndr none
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/corner_rc.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

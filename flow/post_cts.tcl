@@ -4,7 +4,7 @@ global block clock tree
 # timing repaired.
 set ::clock_tree_built 1
 source $::env(KD_SDC_FILE)
-source $::env(DESIGN_DIR)/clock_wires.tcl
+source $::env(DESIGN_DIR)/corner_rc.tcl
 
 set block [ord::get_db_block]
 set clock clk_core
@@ -144,10 +144,10 @@ proc move_pin {iterm slow_window fast_window {reach 800}} {
       continue
     }
 
-    # The new wire adds about 50 ps a millimetre at the slow corner.
+    # The new wire, in mm, adds its driver's load and its own RC delay.
     set wire [expr {$distance / 1e6}]
-    set slow [expr {$slow + 0.02 + 0.05 * $wire}]
-    set fast [expr {$fast + 0.01 + 0.025 * $wire}]
+    set slow [expr {$slow + 0.02 + 0.03 * $wire + 0.05 * $wire * $wire}]
+    set fast [expr {$fast + 0.01 + 0.015 * $wire + 0.025 * $wire * $wire}]
     if {$slow < [lindex $slow_window 0] || $slow > [lindex $slow_window 1]
         || $fast < [lindex $fast_window 0] || $fast > [lindex $fast_window 1]} {
       continue
@@ -363,6 +363,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
   puts [format "Clock trim, pass %d: flops from %.3f to %.3f ns at the slow corner, median %.3f, %d branches moved" \
     $pass [lindex $all 0] [lindex $all end] $middle $moved]
 }
+retime
+set all [lsort -real [concat {*}[lmap pins [dict values [branches]] {lmap pin $pins {arrival $pin slow}}]]]
+puts [format "Clock trim: flops from %.3f to %.3f ns at the slow corner" [lindex $all 0] [lindex $all end]]
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin should lead the flops that launch into its port and

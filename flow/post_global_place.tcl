@@ -113,11 +113,12 @@ foreach tie [$block getInsts] {
 puts "Reset ties: $tie_count for the flops without a reset"
 
 # FLOORPLAN CELLS
-# The macro ties and the channel mouth buffers were fixed for global
-# placement only. Legalization may now shift them a little where repair
-# resizes them.
+# The channel mouth buffers were fixed for global placement only, and
+# legalization may now shift them a little where repair resizes them. The
+# macro ties stay fixed at their pins, since later legalizations pushed one
+# more than 100 um away.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![string match macro_tie_* [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }

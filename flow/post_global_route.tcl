@@ -1,3 +1,20 @@
+# LAST REPAIR
+# The incremental routes after timing repair push some nets round the bank
+# column, which leaves their drivers over the slew and capacitance limits
+# with nothing to mend them before detailed routing. They are mended once
+# more on the final global routes, and setup is then repaired by sizing
+# only, which needs no new nets.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # DETOURS
 # A net whose global route is more than twice its half-perimeter plus 300 um
 # went round an obstacle. They are counted and listed with their spans, so

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(DESIGN_DIR)/corner_rc.tcl
 set ::clock_tree_built 1
 source $::env(KD_SDC_FILE)
 set block [ord::get_db_block]
@@ -37,11 +38,16 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Slew, capacitance and fanout first, then setup and hold with margins that
-# the new wires must not use up. Clock nets are left alone.
+# The resizer keeps the extracted values of every net that it leaves alone,
+# and sees a new net with no wire at all. Slew, capacitance and fanout are
+# mended first, with buffers placed along each net's own Steiner tree. Setup
+# is then repaired by sizing only, which keeps every net as routed, and hold
+# by delay cells at the loads, whose new nets are short. Clock nets are left
+# alone.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS

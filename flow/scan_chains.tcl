@@ -53,6 +53,8 @@ lappend chains [snake $servo_flops]
 
 # STITCH
 set enable [inner_net scan_en]
+set test_mode [inner_net test_mode]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops [lindex $chains $chain]
@@ -67,8 +69,22 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set previous [$output getNet]
   }
 
+  # The last flop reaches the scan output through an AND with test_mode, so
+  # that the port stays low in functional mode as the RTL has it. The data
+  # flops at the ends of the chains have no reset, and would otherwise leave
+  # the port unknown after reset.
+  set and_gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$and_gate findITerm A] connect $previous
+  [$and_gate findITerm B] connect $test_mode
+  [$and_gate findITerm X] connect $gated
+  lassign [[lindex $flops end] getLocation] x y
+  $and_gate setLocation $x $y
+  $and_gate setPlacementStatus PLACED
+  set previous $gated
+
   # The scan output leaves the tie that synthesis gave it, or its buffer takes
-  # the last flop instead.
+  # the gated last flop instead.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
   set driver [driver_of $port_net]

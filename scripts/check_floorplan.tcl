@@ -442,7 +442,31 @@ if {$placed} {
 # SCAN CHAINS
 # Each chain is traced from its scan input through the scan data pins,
 # buffers included, to its scan output. Hold repair puts delay gates on the
-# scan paths after placement, so they are followed like buffers.
+# scan paths after placement, so they are followed like buffers, and so is
+# the AND gate with test_mode ahead of each scan output.
+proc is_test_gate {inst} {
+  if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[pin_of $inst B] getNet]
+  foreach step {0 1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "test_mode"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return 0
+    }
+    set net [[pin_of $driver A] getNet]
+  }
+  return 0
+}
+
 proc follow {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -450,7 +474,8 @@ proc follow {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_buffer $inst] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    if {[is_buffer $inst] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+        || [[$iterm getMTerm] getName] eq "A" && [is_test_gate $inst]} {
       set loads [concat $loads [follow [[output_pin_of $inst] getNet]]]
     } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend loads $inst

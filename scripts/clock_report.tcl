@@ -35,7 +35,7 @@ if {[file exists $spef]} {
   }
   set parasitics "extracted, [file tail $spef]"
 } else {
-  source $::env(DESIGN_DIR)/clock_wires.tcl
+  source $::env(DESIGN_DIR)/corner_rc.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

@@ -215,6 +215,8 @@ class Design:
             return "buffer"
         if re.match(r"sg13g2_inv_", cell):
             return "inverter"
+        if re.match(r"sg13g2_and2_", cell) and self.source_of(self.net(name, "B")) == "test_mode":
+            return "test_gate"
         return "other"
 
     def input_ports(self, net):
@@ -267,7 +269,8 @@ class Design:
         return None
 
     def scan_loads(self, net):
-        """Scan data pins and output ports that a net reaches through buffers and inverters."""
+        """Scan data pins and output ports that a net reaches through buffers, inverters and
+        the AND gates that pass the chain to scan_out while test_mode is high."""
         flops = []
         ports = []
         queue = deque([(net, 0)])
@@ -279,8 +282,8 @@ class Design:
                 kind = self.kind(name)
                 if kind == "scan_flop" and pin == "SCD":
                     flops.append((name, parity))
-                elif kind in ("buffer", "inverter") and pin == "A":
-                    output = self.net(name, "X" if kind == "buffer" else "Y")
+                elif kind in ("buffer", "inverter", "test_gate") and pin == "A":
+                    output = self.net(name, "Y" if kind == "inverter" else "X")
                     if output is not None and output not in seen:
                         seen.add(output)
                         queue.append((output, parity ^ (kind == "inverter")))

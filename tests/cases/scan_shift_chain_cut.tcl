@@ -1,10 +1,11 @@
 set block [ord::get_db_block]
 
+# The scan output's AND with test_mode passes the chain on its A input.
 proc flop_behind {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_and2_* [[$inst getMaster] getName]]} {
         return [flop_behind [[$inst findITerm A] getNet]]
       }
       return $inst
