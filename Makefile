@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # STAGE INPUTS
 VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 export VERILOG_FILES
-FLOW_FILES = flow/config.mk flow/corner_rc.tcl constraints/kediri_dce.sdc
+FLOW_FILES = flow/config.mk flow/estimates.tcl constraints/kediri_dce.sdc
 SYNTH_INPUTS = $(VERILOG_FILES) flow/synth.tcl $(FLOW_FILES)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/tapcell.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(FLOW_FILES)
 PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
@@ -78,7 +78,7 @@ report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
 # WIRE RC FIT
-# Per-layer values for flow/corner_rc.tcl from the routed wires and their
+# Per-layer values for flow/estimates.tcl from the routed wires and their
 # extraction, before the repair after routing.
 rc_fit:
 	RC_ODB=$(RESULTS)/5_2_route_unrepaired.odb RC_LENGTHS=$(WORK)/wire_lengths.csv \

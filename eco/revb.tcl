@@ -8,7 +8,7 @@ set limit 1500
 # BASE DATABASE
 read_db $base/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(DESIGN_DIR)/corner_rc.tcl
+source $::env(DESIGN_DIR)/estimates.tcl
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }

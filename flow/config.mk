@@ -61,7 +61,7 @@ export POST_TAPCELL_TCL = $(FLOW_DIR)/channels.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
-export PRE_RESIZE_TCL = $(FLOW_DIR)/corner_rc.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/estimates.tcl
 export SKIP_REPAIR_TIE_FANOUT = 1
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -105,7 +105,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/corner_rc.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/estimates.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -4,7 +4,7 @@ global block clock tree
 # timing repaired.
 set ::clock_tree_built 1
 source $::env(KD_SDC_FILE)
-source $::env(DESIGN_DIR)/corner_rc.tcl
+source $::env(DESIGN_DIR)/estimates.tcl
 
 set block [ord::get_db_block]
 set clock clk_core

@@ -1,4 +1,4 @@
-source $::env(DESIGN_DIR)/corner_rc.tcl
+source $::env(DESIGN_DIR)/estimates.tcl
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAM clock pins a macro tree of their own

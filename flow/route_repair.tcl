@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
-source $::env(DESIGN_DIR)/corner_rc.tcl
+source $::env(DESIGN_DIR)/estimates.tcl
 set ::clock_tree_built 1
 source $::env(KD_SDC_FILE)
 set block [ord::get_db_block]
@@ -38,13 +38,19 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# The resizer keeps the extracted values of every net that it leaves alone,
-# and sees a new net with no wire at all. Slew, capacitance and fanout are
-# mended first, with buffers placed along each net's own Steiner tree. Setup
-# is then repaired by sizing only, which keeps every net as routed, and hold
-# by delay cells at the loads, whose new nets are short. Clock nets are left
-# alone.
+# Slew, capacitance and fanout are mended first on the extracted wires. The
+# resizer sees the nets of its new buffers with no wire at all, so every net
+# then takes a placement estimate and the extraction again over it: the new
+# nets keep their estimates, and a second pass mends the buffers that were
+# sized for no wire. Setup is repaired by sizing only, which keeps every net
+# as routed, and hold by delay cells at the loads. Clock nets are left alone.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
+}
+report_worst_slack -max -digits 3
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap -verbose

@@ -72,20 +72,20 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   # The last flop reaches the scan output through an AND with test_mode, so
   # that the port stays low in functional mode as the RTL has it. The data
   # flops at the ends of the chains have no reset, and would otherwise leave
-  # the port unknown after reset.
+  # the port unknown after reset. The gate stands by the pin: its output is
+  # constant in the flow's mode, so no repair would mend a long wire there.
+  set port [$block findBTerm "scan_out\[$chain\]"]
   set and_gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
   set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$and_gate findITerm A] connect $previous
   [$and_gate findITerm B] connect $test_mode
   [$and_gate findITerm X] connect $gated
-  lassign [[lindex $flops end] getLocation] x y
-  $and_gate setLocation $x $y
+  $and_gate setLocation [[$port getBBox] xMin] [expr {[[$block getCoreArea] yMin] + 7560}]
   $and_gate setPlacementStatus PLACED
   set previous $gated
 
   # The scan output leaves the tie that synthesis gave it, or its buffer takes
   # the gated last flop instead.
-  set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
   set driver [driver_of $port_net]
   if {$driver ne "" && [is_buffer [$driver getInst]]} {

@@ -35,7 +35,7 @@ if {[file exists $spef]} {
   }
   set parasitics "extracted, [file tail $spef]"
 } else {
-  source $::env(DESIGN_DIR)/corner_rc.tcl
+  source $::env(DESIGN_DIR)/estimates.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

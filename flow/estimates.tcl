@@ -25,3 +25,10 @@ foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
   set_wire_rc -signal -resistance 8.0e-4 -capacitance [expr {1.75e-4 * $factor}] -corner $corner
   set_wire_rc -clock -resistance 7.0e-4 -capacitance [expr {1.80e-4 * $factor}] -corner $corner
 }
+
+# REPAIR SLEW TARGET
+# The kit's slow-corner limit of 2.5 ns lets a one-drive cell on a long net
+# cost more than a nanosecond. Repair in the flow buffers such nets from
+# 0.8 ns. Sign-off keeps the Liberty limits, since this lies only in the
+# flow's scripts.
+set_max_transition 0.8 [current_design]
