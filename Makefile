@@ -387,7 +387,7 @@ revb_timing:
 	done; cat $(REVB)/revb_timing.txt
 
 revb_signoff: revb
-	signoff run signoff/kediri_dce_revb.toml -D base=$(BASE) --out $(CURDIR)/build/signoff-revb
+	signoff run signoff/kediri_dce_revb.toml -D base=$(BASE) --out $(CURDIR)/build/signoff-revb $(RECORD)
 
 # FOUR-STATE NETLIST CHECK
 # The xcheck testbench on a final netlist, for example

@@ -5,12 +5,12 @@ Kediri-DCE is delivered as one hard block, ``kediri_dce``, with 150 signal pins 
 
 For each revision ``make views`` gives GDS, LEF (an abstract with pins and blockages), Liberty timing models at the slow, typical and fast corners (each written in a session of its own from the SDC without its driving cells), the netlist, SPEF at each corner and the SDC of each mode. The three SPEF files come from the kit's one set of extraction rules, which has no corner models. The Liberty models cover the func mode only.
 
-What was run for these notes: sign-off in func and shift on the twelfth run's layout and on Revision B's, the own clock report, the scan shift on both final netlists, the four-state check on the RTL and on both final netlists, and ``make views`` with its own read-back checks for both revisions. Chip-level timing with these views was not run, and neither revision is signed off (setup, slew and the clock tree are open).
+What was run for these notes: sign-off in func and shift on the seventeenth run's layout and on Revision B's, the own clock report, the scan shift on both final netlists, the four-state check on the RTL and on both final netlists, and ``make views`` with its own read-back checks for both revisions. Chip-level timing with these views was not run, and neither revision is signed off (setup, slew and the clock tree are open).
 
 Pins
 ----
 
-Pin positions are those of the twelfth run (commit ``8a18f8a``) and, for Revision B, of the ECO on it. The LEF view of each revision holds the exact positions and layers.
+Pin positions are those of the seventeenth run (commit ``52f813a``) and, for Revision B, of the ECO on it. The LEF view of each revision holds the exact positions and layers.
 
 .. list-table::
    :header-rows: 1
@@ -24,22 +24,22 @@ Pin positions are those of the twelfth run (commit ``8a18f8a``) and, for Revisio
    * - West
      - ``host_``
      - 42
-     - 674 to 846 um from the south edge, beside the ingress
+     - 667 to 847 um from the south edge, beside the ingress
      - Unchanged
    * - East
      - ``fmt_``
      - 79
-     - North half, 649 to 767 um from the south edge
-     - South half, the same order and spacing 139.02 um lower (510 to 628 um)
+     - North half, 649 to 772 um from the south edge
+     - South half, the same order and spacing 144.06 um lower (505 to 628 um)
    * - North
      - ``servo_``
      - 7
-     - Over the egress strip, from x = 2,303 um
+     - Over the egress strip, from x = 2,299 um
      - Unchanged
    * - South
      - ``clk_core``, ``clk_servo``, ``rst_core_n``, ``rst_servo_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 22
-     - Between the fourth bank pair and index 1, below the foot of the bank column; clocks at x = 1,678 and 1,697 um
+     - Between the fourth bank pair and index 1, below the foot of the bank column; clocks at x = 1,663 and 1,681 um
      - Unchanged
 
 Revision B changes nothing else that the chip sees. The outline, the macros, the supply pins and the clock pins stay where they are.
@@ -51,9 +51,9 @@ Clocks
 - Both clocks must run while their resets are low.
 - Port timing assumes an ``sg13g2_buf_4`` driving each input, clocks included, and a 20 fF load on each output.
 - The ``host_`` and ``fmt_`` budgets count from the mean clock arrival at our port registers, which the Liberty view carries. The chip clocks its host and formatter interface registers to that arrival.
-- The specification limits the clock arrival at our port registers to 2.5 ns at the slow corner, so that a chip that times from its clock root would still meet Revision B's 4.2 ns. The twelfth run misses it: the port registers are clocked at 3.23 to 3.65 ns, and timed from the clock root with 4.2 ns port delays the worst port (``host_link_up``) misses by 1.335 ns. Until this is closed the chip must time these ports against our registers' clock arrival.
+- The specification limits the clock arrival at our port registers to 2.5 ns at the slow corner, so that a chip that times from its clock root would still meet Revision B's 4.2 ns. The seventeenth run misses it: the port registers are clocked at 2.46 to 2.88 ns. Timed from the clock root with 4.2 ns port delays, every port still meets its budget, the worst (``fmt_link_up``) with 0.181 ns to spare.
 
-Clock figures of the twelfth run, from ``make clock_report`` on the final layout with extracted parasitics, for the chip's clock planning. They miss the specification's limits and stand as measured.
+Clock figures of the seventeenth run, from ``make clock_report`` on the final layout with extracted parasitics, for the chip's clock planning. They miss the specification's limits and stand as measured.
 
 .. list-table::
    :header-rows: 1
@@ -63,13 +63,13 @@ Clock figures of the twelfth run, from ``make clock_report`` on the final layout
      - Typical
      - Fast
    * - clk_core insertion at the register clock pins, mean (min to max)
-     - 3.459 ns (2.527 to 4.397)
+     - 2.686 ns (1.955 to 3.250)
      - not reported
      - not reported
    * - clk_core skew over all sinks, SRAM clock pins included
-     - 1.870 ns
-     - 1.476 ns
-     - 1.220 ns
+     - 1.294 ns
+     - 0.939 ns
+     - 0.735 ns
 
 The SRAM models of the kit come at the slow, typical and fast corners, and every timing figure here uses the corner's own model. The power figure is at the typical corner, which is sign-off's default for power.
 
@@ -99,9 +99,9 @@ The servo controller samples ``servo_speed_step`` and ``servo_status`` on ``clk_
 Test
 ----
 
-``test_mode`` and ``scan_en`` are held at 0 in functional operation. For scan shift both are 1 and both clocks run at 25 MHz. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_servo``, each with a buffer at its ports. In the twelfth run chains 0 to 6 hold 501 flops each and chain 7 holds 27 (3,534 flops), so a shift takes 501 cycles; ``make scan_shift`` shifts a pattern through every chain of the final netlist. In ``test_mode`` the resets act straight from their pins, and the clock gates are open while ``scan_en`` is 1.
+``test_mode`` and ``scan_en`` are held at 0 in functional operation. For scan shift both are 1 and both clocks run at 25 MHz. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_servo``, each with a buffer at its ports. In the seventeenth run chains 0 to 6 hold 501 flops each and chain 7 holds 27 (3,534 flops), so a shift takes 501 cycles; ``make scan_shift`` shifts a pattern through every chain of the final netlist. In ``test_mode`` the resets act straight from their pins, and the clock gates are open while ``scan_en`` is 1.
 
-In functional operation ``scan_out`` carries the last flop of each chain, not the 0 of the RTL, and that flop has no reset, so the four-state check on the final netlist finds ``scan_out`` unknown after reset. The chip must not use ``scan_out`` outside test.
+Each ``scan_out`` leaves through an AND with ``test_mode``, added when the chains are stitched, so it is 0 in functional operation as in the RTL. The four-state check on the final netlist finds no unknown output after reset.
 
 Supply
 ------
@@ -110,4 +110,4 @@ The block's supply pins are the VDD and VSS straps on TopMetal1, 4 um wide with 
 
 The chip's TopMetal2 straps run east to west across the block. Each crossing of a chip strap with one of our TopMetal1 straps of the same net, the ring's included, takes a TopVia2 stack and is a feed point. We sign off static IR drop with one VDD and one VSS chip strap in every 150 um of the block's height, VDD and VSS alternating every 75 um and a VDD strap on the block's horizontal centre line. That gives nine VDD and eight VSS chip straps, with a feed point at every crossing. The chip must place its straps at least that densely.
 
-The specification's 3% IR-drop limit per rail is the block's own share, from the feed points down to the cells. The chip's drop from its pads to the feed points adds to it and must fit in the chip's own budget. Chip straps wider than 5 um that run side by side for more than 50 um over the block need 5 um between them, by the kit's rule TM2.bR. On the twelfth run's routed layout, sign-off measured a static drop of 0.33% (3.9 mV) at 57.4 mW with these feed points.
+The specification's 3% IR-drop limit per rail is the block's own share, from the feed points down to the cells. The chip's drop from its pads to the feed points adds to it and must fit in the chip's own budget. Chip straps wider than 5 um that run side by side for more than 50 um over the block need 5 um between them, by the kit's rule TM2.bR. On the seventeenth run's routed layout, sign-off measured a static drop of 0.12% (1.47 mV) on VDD and 0.11% on VSS at 54.7 mW with these feed points.

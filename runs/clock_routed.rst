@@ -55,3 +55,42 @@ Results
 The tree is worse than the sixth run's. The sign-off timing report shows why the insertion grew: the ungated register tree starts behind eight delay buffers (``delaybuf_52`` to ``delaybuf_59``, 0.9 ns) that the tree builder added to balance it against the gated trees, which the clock gating of the match search, encoder and packer and the extra branch-point buffers made deeper (1,420 tree buffers against 930 in the sixth run). The branch trim of ``post_cts.tcl`` then leaves 2.60 to 3.20 ns at the flops, 0.6 ns wide, and routing widens it further.
 
 The targets stay open. The next attempt should keep the branch-point buffers for the gated trees only, drop the latency balancing (and let the branch trim move gated branches instead), and hang the port registers on an early branch near the west and east edges.
+
+Seventeenth run
+---------------
+
+The seventeenth run (commit ``52f813a``, :doc:`route_seventeenth`) changes the tree in three ways. Each clock gate whose flops span more than 300 um, or number more than 48, is cloned near each group of them before the tree is built (34 gates, 106 copies), so that every gated tree stays local. The branch-point buffers are gone, and no driver has more than 8 loads without them. The tree is built and timed with wire values fitted to the extraction (:doc:`wire_rc`), which give Metal5 twice the capacitance of the platform's values. The branch trim of ``post_cts.tcl`` now leaves the flops at 2.76 to 3.09 ns on the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Twelfth run, routed
+     - Seventeenth run, routed
+   * - clk_core insertion, slow
+     - 3.0 ns
+     - 4.397
+     - 3.250
+   * - skew, slow / typical / fast
+     - 0.6 ns
+     - 1.870 / 1.476 / 1.220
+     - 1.294 / 0.939 / 0.735
+   * - SRAM lead, slow
+     - 0 to 0.5 ns
+     - up to 1.254
+     - up to 0.807 (history 0; the others inside)
+   * - port registers, slow
+     - 2.5 ns
+     - 3.648
+     - 2.876
+   * - Revision B ports, 4.2 ns from the clock root
+     - not negative
+     - -1.335
+     - +0.181
+   * - clock pin slew, typical (sign-off)
+     - 150 ps
+     - 537 (21 pins)
+     - 264 (7 pins)
+
+Every figure improves, and the Revision B port check passes, but insertion, skew, the SRAM lead of history 0 and the port registers still miss. This is the fourth attempt at the routed tree, so the targets stay pending with these figures. What limits them now is the tree builder's latency balancing: the register tree starts behind nine delay buffers (1.05 ns) that match it to the gated trees, and ``-delay_buffer_derate 0`` did not stop it.

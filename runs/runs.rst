@@ -157,6 +157,47 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - not recorded
      - not recorded
 
+   * - Fourteenth (gate copies, fitted wire values; :doc:`route_seventeenth`)
+     - ``a518fb5`` with ``KD_PAIR_PASSAGE = 70`` and without the last repair at global route
+     - GDS; flow's report only
+     - -2.838 (flow's report)
+     - not recorded
+     - -0.048 (flow's report)
+     - 0, 74 nets detoured
+     - 0 router
+     - not recorded
+     - not recorded
+   * - Fifteenth (:doc:`route_seventeenth`)
+     - ``a518fb5``
+     - GDS, full sign-off
+     - -0.774 (sign-off)
+     - -9.686 (sign-off)
+     - -0.122 (sign-off, fast)
+     - 0, 42 nets detoured
+     - 0 router
+     - 440,983
+     - 22,421
+   * - Sixteenth (:doc:`route_seventeenth`)
+     - ``a518fb5`` with the 0.8 ns slew target of ``52f813a``
+     - GDS, full sign-off
+     - -0.775 (sign-off)
+     - -10.42 (sign-off)
+     - passes (sign-off)
+     - 0, 48 nets detoured
+     - 0 router
+     - 459,168
+     - 23,438
+   * - Seventeenth (:doc:`route_seventeenth`), the base
+     - ``52f813a``
+     - GDS, repair on the routed database, full sign-off
+     - -0.043 (sign-off)
+     - -0.043 (sign-off)
+     - +0.022 (sign-off, fast)
+     - 0, 43 nets detoured
+     - 0 router, no DRC marker
+     - 456,463
+     - 23,191 (and 109,949 fill)
+
    * - Revision B ECO on the twelfth run (:doc:`revb_eco`)
      - ``c90f78a``
      - ECO, GDS, full sign-off
