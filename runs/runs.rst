@@ -208,5 +208,15 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0 router, no DRC marker
      - 463,060
      - 253 changed
+   * - Revision B ECO on the seventeenth run (:doc:`revb_eco`)
+     - ``52f813a``
+     - ECO, GDS, full sign-off
+     - +0.168 (sign-off)
+     - 0 (sign-off)
+     - +0.022 (sign-off, fast)
+     - not run
+     - 0 router, no DRC marker
+     - 456,608
+     - 106 changed
 
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.
