@@ -61,7 +61,7 @@ Closed:
 
 Open, each in `signoff/pending`:
 - setup at -0.043 ns on one endpoint (`u_staging.word_segment` to `fill_level[11]`);
-- slew on 26 pins at the slow corner, nearly all on one `inv_1` net of 2.5 mm (`_04094_`) that no repair of the flow mended, for a cause not found;
+- slew on 26 pins at the slow corner, nearly all on one `inv_1` net of 2.5 mm (`_04094_`) behind a NAND with `test_mode`, which the flow holds at 0, so that no repair of the flow sees it;
 - clock pin slew (264 ps on 7 pins at the typical corner);
 - the routed clock targets: insertion 3.250 ns, skew 1.294 ns, history 0's SRAM lead 0.807 ns and port registers at 2.876 ns; four attempts (sixth, eighth, twelfth and seventeenth runs) have missed them, and the tree builder's latency balancing, which puts nine delay buffers ahead of the register tree, is what limits them now (`runs/clock_routed.rst`);
 - 43 nets still detoured at global route (`runs/column_foot.rst`);
