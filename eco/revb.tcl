@@ -13,6 +13,7 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
 source $::env(FASTROUTE_TCL)
+source $::env(DESIGN_DIR)/eco_lib.tcl
 
 # The base's extraction, with its capacitance times 1.12 at the slow corner
 # and 0.88 at the fast one as sign-off takes it. Port budgets count from the
@@ -32,19 +33,7 @@ read_sdc $::env(REVB_SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Worst setup and hold slack at each corner, in ns.
-proc slack_line {label} {
-  set line [format "%-8s" $label]
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    foreach {side name} {max setup min hold} {
-      append line [format "  %s %s %7.3f" $name $corner [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
-    }
-  }
-  return $line
-}
-
-set timing_before [slack_line base]
+set timing_before [eco_slack_line base]
 puts $timing_before
 
 # SNAPSHOT
@@ -173,24 +162,28 @@ close $spef_in
 close $spef_out
 estimate_parasitics -placement
 read_scaled $::env(RESULTS_DIR)/revb_base.spef
-puts [slack_line moved]
+puts [eco_slack_line moved]
 
 # REPAIR
 # Clock cells and their nets are held, and no buffer is taken out, so that
 # the base's cells all survive. A held macro would stop buffering ahead of
 # its pins, and the resizer neither sizes nor moves one anyway.
 set clock_cells [lmap name $frozen {expr {[[[$block findInst $name] getMaster] isBlock] ? [continue] : $name}}]
-set_dont_touch [lmap name $clock_cells {get_cells $name}]
-foreach inst $clock_cells {
-  foreach iterm [[$block findInst $inst] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set_dont_touch [get_nets [[$iterm getNet] getName]]
+proc hold_clock {} {
+  global block clock_cells
+  set_dont_touch [lmap name $clock_cells {get_cells $name}]
+  foreach inst $clock_cells {
+    foreach iterm [[$block findInst $inst] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
     }
   }
 }
+hold_clock
 repair_design
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -skip_buffer_removal
-set timing_repaired [slack_line repair]
+set timing_repaired [eco_slack_line repair]
 puts $timing_repaired
 
 # CHANGES SO FAR
@@ -243,7 +236,7 @@ dict for {name entry} $before {
   [$block findInst $name] setPlacementStatus [lindex $entry 4]
 }
 check_placement -verbose
-puts [slack_line placed]
+puts [eco_slack_line placed]
 
 # INCREMENTAL ROUTING
 # Every net on a changed cell or a moved pin loses its wires and is routed
@@ -272,33 +265,16 @@ proc lock_base {status} {
   }
 }
 
-# The router can stop on a pin of an untouched net that finds no access
-# point past the net's old wires (DRT-1231). Those nets lose their wires too,
-# and the router starts again.
-proc route {} {
-  global block route_log
-  set route_log ""
-  set arguments [list -output_drc $::env(REPORTS_DIR)/revb_route_drc.rpt -output_maze $::env(RESULTS_DIR)/revb_maze.log -verbose 1]
-  for {set attempt 1} {[catch {tee -variable route_log [list detailed_route {*}$arguments]} message]} {incr attempt} {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt > 3 || [llength $pins] == 0} {
-      error "Revision B: detailed routing failed: $message"
-    }
-    global_route -start_incremental
-    foreach {line pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      puts "Pin $pin has no access point: net [$net getName] loses its wires"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
+proc route_and_mend_antennas {} {
+  set start [clock seconds]
+  eco_route revb_route
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    lock_base LOCKED
+    repair_antennas
+    lock_base ""
+    eco_route revb_route
   }
+  puts [format "Detailed routing: %.1f minutes on %d threads" [expr {([clock seconds] - $start) / 60.0}] [ord::thread_count]]
 }
 
 # The clock nets were held only for the repair. Rerouted, they may need
@@ -307,15 +283,65 @@ unset_dont_touch [get_nets -hierarchical *]
 lock_base LOCKED
 repair_antennas -iterations 5
 lock_base ""
-set start [clock seconds]
-route
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  lock_base LOCKED
-  repair_antennas
-  lock_base ""
-  route
+route_and_mend_antennas
+
+# EXTRACTED CHECK
+# The router also moves wires of nets that the ECO did not touch: on the
+# seventeenth run, three of index 0's data outputs came out over their pin's
+# capacitance limit so. The routed result is extracted in a process of its
+# own (eco/extract.tcl), and where slew or capacitance is over, the repair
+# runs once more on the extraction, with the clock held, and only its new
+# cells are placed and their nets routed.
+proc extract_routed {name} {
+  set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/$name.odb
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
+  write_db $::env(EXTRACT_ODB)
+  exec openroad -no_init -exit $::env(DESIGN_DIR)/../eco/extract.tcl > $::env(LOG_DIR)/${name}_extract.log 2>@1
+  read_scaled $::env(EXTRACT_SPEF)
 }
-puts [format "Detailed routing: %.1f minutes on %d threads" [expr {([clock seconds] - $start) / 60.0}] [ord::thread_count]]
+
+proc electrical {label} {
+  return [format "%-8s  slew violations %d, capacitance violations %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+extract_routed revb_routed
+set timing_routed [eco_slack_line routed]
+set electrical_routed [electrical routed]
+puts $timing_routed
+puts $electrical_routed
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/revb_routed_electrical.rpt
+set electrical_mended ""
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  hold_clock
+  set routed [eco_snapshot]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  set electrical_mended [electrical mended]
+  puts $electrical_mended
+  set placed [lindex $routed 0]
+  dict for {name entry} $placed {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] eq [lindex $entry 0]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name entry} $placed {
+    [$block findInst $name] setPlacementStatus [lindex $entry 4]
+  }
+  check_placement -verbose
+  set touched [eco_changed_nets $routed]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Nets routed again after the extracted check: [llength $touched]"
+  global_route -end_incremental
+  unset_dont_touch [get_nets -hierarchical *]
+  route_and_mend_antennas
+}
 check_antennas -report_file $::env(REPORTS_DIR)/revb_antennas.log
 if {![design_is_routed]} {
   error "Revision B: the design has unrouted nets"
@@ -369,6 +395,14 @@ puts $report "Worst slack in ns on the base's extraction, with placement estimat
 puts $report "nets that the repair saw change:"
 puts $report $timing_before
 puts $report $timing_repaired
+puts $report ""
+puts $report "On the routed result's own extraction, before any repair of it:"
+puts $report $timing_routed
+puts $report $electrical_routed
+if {$electrical_mended ne ""} {
+  puts $report "after the repair on that extraction (placement estimates on its new nets):"
+  puts $report $electrical_mended
+}
 puts $report ""
 if {[llength $failures] > 0} {
   puts $report "FAIL"

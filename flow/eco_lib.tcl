@@ -1,0 +1,96 @@
+# PROCEDURES FOR REPAIRS ON A ROUTED DATABASE
+# Shared by the last repair of the flow (flow/eco.tcl) and the Revision B
+# ECO (eco/revb.tcl).
+
+# Worst setup and hold slack in ns at each corner that the session defines.
+proc eco_slack_line {label} {
+  set line [format "%-8s" $label]
+  foreach corner {slow typ fast} {
+    set scene [sta::find_scene $corner]
+    if {$scene eq "NULL"} {
+      continue
+    }
+    foreach {side name} {max setup min hold} {
+      append line [format "  %s %s %7.3f" $name $corner [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
+    }
+  }
+  return $line
+}
+
+# Each instance's master and place, and each net's pins, so that a repair
+# can find what it changed.
+proc eco_pins_of {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_snapshot {} {
+  set insts {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] [eco_pins_of $net]
+    }
+  }
+  return [list $insts $nets]
+}
+
+# Nets whose pins differ from the snapshot's, new nets included.
+proc eco_changed_nets {snapshot} {
+  set before [lindex $snapshot 1]
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [eco_pins_of $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# Detailed routing. The router can stop on a pin of an untouched net that
+# finds no access point past the net's old wires (DRT-1231). Those nets lose
+# their wires too, and the router starts again, three times at most.
+proc eco_route {label} {
+  set block [ord::get_db_block]
+  set route_log ""
+  set arguments [list -output_drc $::env(REPORTS_DIR)/${label}_drc.rpt -output_maze $::env(RESULTS_DIR)/${label}_maze.log -verbose 1]
+  if {[info exists ::env(OR_SEED)]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+  }
+  for {set attempt 1} {[catch {tee -variable route_log [list detailed_route {*}$arguments]} message]} {incr attempt} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt > 3 || [llength $pins] == 0} {
+      error "$label: detailed routing failed: $message"
+    }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "Pin $pin has no access point: net [$net getName] loses its wires"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+}
