@@ -28,7 +28,7 @@ PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_chains.tcl flo
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl $(FLOW_FILES)
 GRT_INPUTS = flow/post_global_route.tcl $(FLOW_FILES)
 ROUTE_INPUTS = flow/pre_route.tcl flow/route_extract.tcl flow/route_repair.tcl scripts/scale_spef.py $(FLOW_FILES)
-ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_lib.tcl flow/fastroute.tcl scripts/scale_spef.py $(FLOW_FILES)
+ECO_INPUTS = flow/eco.tcl flow/eco_lib.tcl flow/extract.tcl flow/fastroute.tcl scripts/scale_spef.py $(FLOW_FILES)
 FINAL_INPUTS = $(FLOW_FILES)
 
 # A stage runs again only when the content of its inputs, the stamp of the
@@ -76,8 +76,7 @@ route: grt
 # The last repair on the routed database starts from the route stage's copy
 # and writes 5_route.odb again, so that it can run again on its own.
 eco: route
-	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS),5_route.odb,run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_extract && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS),5_route.odb,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 final gds: eco
 	$(call stage,final,$(STAMPS)/eco,$(FINAL_INPUTS),6_final.gds,do-finish do-gds)

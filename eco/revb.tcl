@@ -289,35 +289,34 @@ route_and_mend_antennas
 # The router also moves wires of nets that the ECO did not touch: on the
 # seventeenth run, three of index 0's data outputs came out over their pin's
 # capacitance limit so. The routed result is extracted in a process of its
-# own (eco/extract.tcl), and where slew or capacitance is over, the repair
-# runs once more on the extraction, with the clock held, and only its new
-# cells are placed and their nets routed.
-proc extract_routed {name} {
-  set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/$name.odb
-  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
-  write_db $::env(EXTRACT_ODB)
-  exec openroad -no_init -exit $::env(DESIGN_DIR)/../eco/extract.tcl > $::env(LOG_DIR)/${name}_extract.log 2>@1
-  read_scaled $::env(EXTRACT_SPEF)
-}
-
+# own (eco_extract in flow/eco_lib.tcl), and where slew or capacitance is
+# over, or setup within 0.05 ns or hold within 0.02 ns, the repair runs once
+# more on the extraction, with the clock held, and only its new cells are
+# placed and their nets routed.
 proc electrical {label} {
-  return [format "%-8s  slew violations %d, capacitance violations %d" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  lassign [eco_electrical] slew capacitance
+  return [format "%-8s  slew violations %d, capacitance violations %d (test_mode free, Liberty's limits)" $label $slew $capacitance]
 }
 
-extract_routed revb_routed
+write_db $::env(RESULTS_DIR)/revb_routed.odb
+set root [eco_extract $::env(RESULTS_DIR)/revb_routed.odb]
+estimate_parasitics -placement
+eco_read_extraction $root
 set timing_routed [eco_slack_line routed]
 set electrical_routed [electrical routed]
 puts $timing_routed
 puts $electrical_routed
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/revb_routed_electrical.rpt
 set electrical_mended ""
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+if {[tcl::mathfunc::max {*}[eco_electrical]] > 0 || [eco_worst max] < 0.05 || [eco_worst min] < 0.02} {
   hold_clock
   set routed [eco_snapshot]
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  set electrical_mended [electrical mended]
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap
+  repair_timing -hold -hold_margin 0.05
+  set electrical_mended "[electrical mended]\n[eco_slack_line mended]"
   puts $electrical_mended
   set placed [lindex $routed 0]
   dict for {name entry} $placed {

@@ -94,3 +94,54 @@ proc eco_route {label} {
     global_route -end_incremental
   }
 }
+
+# EXTRACTION
+# The database in ODB is extracted with the kit's rules in a process of its
+# own (flow/extract.tcl) and read at each corner of the session, with its
+# capacitance times 1.12 at the slow corner, 1.0 at the typical one and 0.88
+# at the fast one, as sign-off takes it.
+proc eco_extract {odb} {
+  set spef [file rootname $odb].spef
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -exit $::env(DESIGN_DIR)/extract.tcl > $::env(LOG_DIR)/[file tail [file rootname $odb]]_extract.log 2>@1
+  foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
+    if {[sta::find_scene $corner] ne "NULL"} {
+      exec python3 $::env(DESIGN_DIR)/../scripts/scale_spef.py $spef [file rootname $spef]_$corner.spef $factor
+    }
+  }
+  return [file rootname $spef]
+}
+
+proc eco_read_extraction {root} {
+  foreach corner {slow typ fast} {
+    if {[sta::find_scene $corner] ne "NULL"} {
+      read_spef -corner $corner ${root}_$corner.spef
+    }
+  }
+}
+
+# Worst slack in ns over the corners of the session.
+proc eco_worst {side} {
+  set worst 1.0
+  foreach corner {slow typ fast} {
+    set scene [sta::find_scene $corner]
+    if {$scene ne "NULL"} {
+      set worst [expr {min($worst, [sta::worst_slack_scene $scene $side] * 1e9)}]
+    }
+  }
+  return $worst
+}
+
+# Slew and capacitance violations, counted with test_mode free, since shift
+# mode makes the nets behind it live, and against Liberty's limits, which
+# sign-off holds, rather than the flow's slew target of 0.8 ns
+# (flow/estimates.tcl), to which the repairs work.
+proc eco_electrical {} {
+  unset_case_analysis [get_ports test_mode]
+  set_max_transition 10 [current_design]
+  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_max_transition 0.8 [current_design]
+  set_case_analysis 0 [get_ports test_mode]
+  return $counts
+}
