@@ -5,12 +5,12 @@ Kediri-DCE is delivered as one hard block, ``kediri_dce``, with 150 signal pins 
 
 For each revision ``make views`` gives GDS, LEF (an abstract with pins and blockages), Liberty timing models at the slow, typical and fast corners (each written in a session of its own from the SDC without its driving cells), the netlist, SPEF at each corner and the SDC of each mode. The three SPEF files come from the kit's one set of extraction rules, which has no corner models. The Liberty models cover the func mode only.
 
-What was run for these notes: sign-off in func and shift on the seventeenth run's layout and on Revision B's, the own clock report, the scan shift on both final netlists, the four-state check on the RTL and on both final netlists, and ``make views`` with its own read-back checks for both revisions. Chip-level timing with these views was not run, and neither revision is signed off (setup, slew and the clock tree are open).
+What was run for these notes: sign-off in func and shift on the eighteenth run's layout and on Revision B's, the own clock report, the scan shift on both final netlists, the four-state check on the RTL and on both final netlists, and ``make views`` with its own read-back checks for both revisions. Chip-level timing with these views was not run, and neither revision is signed off (setup, slew and the clock tree are open).
 
 Pins
 ----
 
-Pin positions are those of the seventeenth run (commit ``52f813a``) and, for Revision B, of the ECO on it. The LEF view of each revision holds the exact positions and layers.
+Pin positions are those of the eighteenth run (commit ``68e7cec``, the same as the seventeenth run's) and, for Revision B, of the ECO on it. The LEF view of each revision holds the exact positions and layers.
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +51,9 @@ Clocks
 - Both clocks must run while their resets are low.
 - Port timing assumes an ``sg13g2_buf_4`` driving each input, clocks included, and a 20 fF load on each output.
 - The ``host_`` and ``fmt_`` budgets count from the mean clock arrival at our port registers, which the Liberty view carries. The chip clocks its host and formatter interface registers to that arrival.
-- The specification limits the clock arrival at our port registers to 2.5 ns at the slow corner, so that a chip that times from its clock root would still meet Revision B's 4.2 ns. The seventeenth run misses it: the port registers are clocked at 2.46 to 2.88 ns. Timed from the clock root with 4.2 ns port delays, every port still meets its budget, the worst (``fmt_link_up``) with 0.181 ns to spare.
+- The specification limits the clock arrival at our port registers to 2.5 ns at the slow corner, so that a chip that times from its clock root would still meet Revision B's 4.2 ns. The eighteenth run misses it: the port registers are clocked at 2.46 to 2.87 ns. Timed from the clock root with 4.2 ns port delays, every port still meets its budget, the worst (``fmt_link_up``) with 0.191 ns to spare.
 
-Clock figures of the seventeenth run, from ``make clock_report`` on the final layout with extracted parasitics, for the chip's clock planning. They miss the specification's limits and stand as measured.
+Clock figures of the eighteenth run, from ``make clock_report`` on the final layout with extracted parasitics, for the chip's clock planning. They miss the specification's limits and stand as measured.
 
 .. list-table::
    :header-rows: 1
@@ -63,13 +63,13 @@ Clock figures of the seventeenth run, from ``make clock_report`` on the final la
      - Typical
      - Fast
    * - clk_core insertion at the register clock pins, mean (min to max)
-     - 2.686 ns (1.955 to 3.250)
+     - 2.684 ns (1.955 to 3.323)
      - not reported
      - not reported
    * - clk_core skew over all sinks, SRAM clock pins included
-     - 1.294 ns
-     - 0.939 ns
-     - 0.735 ns
+     - 1.368 ns
+     - 1.032 ns
+     - 0.832 ns
 
 The SRAM models of the kit come at the slow, typical and fast corners, and every timing figure here uses the corner's own model. The power figure is at the typical corner, which is sign-off's default for power.
 

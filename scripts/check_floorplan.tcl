@@ -443,13 +443,15 @@ if {$placed} {
 # Each chain is traced from its scan input through the scan data pins,
 # buffers included, to its scan output. Hold repair puts delay gates on the
 # scan paths after placement, so they are followed like buffers, and so is
-# the AND gate with test_mode ahead of each scan output.
+# the AND gate with test_mode ahead of each scan output. The test_mode net
+# may reach that gate through a tree of buffers: the last repair on the
+# routed database buffers it, since it leaves test_mode free.
 proc is_test_gate {inst} {
   if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
     return 0
   }
   set net [[pin_of $inst B] getNet]
-  foreach step {0 1} {
+  for {set step 0} {$step < 8} {incr step} {
     if {[llength [$net getBTerms]] > 0} {
       return [expr {[[lindex [$net getBTerms] 0] getName] eq "test_mode"}]
     }
