@@ -298,6 +298,34 @@ proc electrical {label} {
   return [format "%-8s  slew violations %d, capacitance violations %d (test_mode free, Liberty's limits)" $label $slew $capacitance]
 }
 
+# The resizer neither sizes a macro nor buffers a net that a macro drives,
+# so each macro output over its capacitance limit gets a buffer beside it
+# that drives the whole net (on the eighteenth run, index 0's A_DOUT[4] at
+# 65.5 fF against 64 after the repair).
+proc buffer_macro_outputs {} {
+  set block [ord::get_db_block]
+  tee -quiet -variable text {report_check_types -max_capacitance -violators}
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name macro_out_$count -net_name macro_out_net_$count
+    puts "Macro output $name: a buffer drives its net [get_full_name $net]"
+    incr count
+  }
+  return $count
+}
+
 write_db $::env(RESULTS_DIR)/revb_routed.odb
 set root [eco_extract $::env(RESULTS_DIR)/revb_routed.odb]
 estimate_parasitics -placement
@@ -313,6 +341,7 @@ if {[tcl::mathfunc::max {*}[eco_electrical]] > 0 || [eco_worst max] < 0.05 || [e
   set routed [eco_snapshot]
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  buffer_macro_outputs
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
