@@ -164,6 +164,51 @@ estimate_parasitics -placement
 read_scaled $::env(RESULTS_DIR)/revb_base.spef
 puts [eco_slack_line moved]
 
+# MACRO OUTPUTS
+# The resizer neither sizes a macro nor buffers a net that a macro drives,
+# so each macro output within 10% of its capacitance limit gets a buffer
+# beside it that drives the whole net. The kit's SRAM outputs all have a
+# limit of 64 fF; the design's limit is tightened to 90% of that to find
+# them, and restored. On the eighteenth run the router pushed index 0's
+# A_DOUT[4] to 65.5 fF, and after that was buffered, A_DOUT[38] to 64.03 fF.
+proc macro_outputs_near_limit {} {
+  set_max_capacitance [expr {0.9 * 0.064}] [current_design]
+  tee -quiet -variable text {report_check_types -max_capacitance -violators}
+  set_max_capacitance 1.0 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "Revision B: pin $name of the capacitance report not found"
+    }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc buffer_macro_outputs {} {
+  global macro_buffers
+  foreach pin [macro_outputs_near_limit] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name macro_out_$macro_buffers -net_name macro_out_net_$macro_buffers
+    puts "Macro output [get_full_name $pin]: a buffer drives its net [get_full_name $net]"
+    incr macro_buffers
+  }
+}
+set macro_buffers 0
+
 # REPAIR
 # Clock cells and their nets are held, and no buffer is taken out, so that
 # the base's cells all survive. A held macro would stop buffering ahead of
@@ -182,6 +227,7 @@ proc hold_clock {} {
 }
 hold_clock
 repair_design
+buffer_macro_outputs
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -skip_buffer_removal
 set timing_repaired [eco_slack_line repair]
 puts $timing_repaired
@@ -290,53 +336,33 @@ route_and_mend_antennas
 # seventeenth run, three of index 0's data outputs came out over their pin's
 # capacitance limit so. The routed result is extracted in a process of its
 # own (eco_extract in flow/eco_lib.tcl), and where slew or capacitance is
-# over, or setup within 0.05 ns or hold within 0.02 ns, the repair runs once
-# more on the extraction, with the clock held, and only its new cells are
+# over, a macro output is within 10% of its capacitance limit, setup is
+# within 0.05 ns or hold within 0.02 ns, the repair runs again on the
+# extraction, with the clock held, twice at most. Only its new cells are
 # placed and their nets routed.
 proc electrical {label} {
   lassign [eco_electrical] slew capacitance
   return [format "%-8s  slew violations %d, capacitance violations %d (test_mode free, Liberty's limits)" $label $slew $capacitance]
 }
 
-# The resizer neither sizes a macro nor buffers a net that a macro drives,
-# so each macro output over its capacitance limit gets a buffer beside it
-# that drives the whole net (on the eighteenth run, index 0's A_DOUT[4] at
-# 65.5 fF against 64 after the repair).
-proc buffer_macro_outputs {} {
-  set block [ord::get_db_block]
-  tee -quiet -variable text {report_check_types -max_capacitance -violators}
-  set count 0
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins $name]
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-    set net [get_nets -of_objects $pin]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
-      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
-      -buffer_name macro_out_$count -net_name macro_out_net_$count
-    puts "Macro output $name: a buffer drives its net [get_full_name $net]"
-    incr count
+set check_lines {}
+for {set round 1} {$round <= 3} {incr round} {
+  set odb $::env(RESULTS_DIR)/revb_routed_$round.odb
+  write_db $odb
+  set root [eco_extract $odb]
+  estimate_parasitics -placement
+  eco_read_extraction $root
+  set near [llength [macro_outputs_near_limit]]
+  lappend check_lines [eco_slack_line "round $round"] "[electrical "round $round"], macro outputs within 10% of their limit $near"
+  puts [join [lrange $check_lines end-1 end] \n]
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/revb_routed_${round}_electrical.rpt
+  if {[tcl::mathfunc::max {*}[eco_electrical]] == 0 && $near == 0 && [eco_worst max] >= 0.05 && [eco_worst min] >= 0.02} {
+    break
   }
-  return $count
-}
-
-write_db $::env(RESULTS_DIR)/revb_routed.odb
-set root [eco_extract $::env(RESULTS_DIR)/revb_routed.odb]
-estimate_parasitics -placement
-eco_read_extraction $root
-set timing_routed [eco_slack_line routed]
-set electrical_routed [electrical routed]
-puts $timing_routed
-puts $electrical_routed
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/revb_routed_electrical.rpt
-set electrical_mended ""
-if {[tcl::mathfunc::max {*}[eco_electrical]] > 0 || [eco_worst max] < 0.05 || [eco_worst min] < 0.02} {
+  if {$round == 3} {
+    lappend check_lines "misses left after two repairs on the extraction"
+    break
+  }
   hold_clock
   set routed [eco_snapshot]
   global_route -start_incremental
@@ -345,8 +371,8 @@ if {[tcl::mathfunc::max {*}[eco_electrical]] > 0 || [eco_worst max] < 0.05 || [e
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
-  set electrical_mended "[electrical mended]\n[eco_slack_line mended]"
-  puts $electrical_mended
+  lappend check_lines [eco_slack_line "repair $round"] [electrical "repair $round"]
+  puts [join [lrange $check_lines end-1 end] \n]
   set placed [lindex $routed 0]
   dict for {name entry} $placed {
     set inst [$block findInst $name]
@@ -424,13 +450,10 @@ puts $report "nets that the repair saw change:"
 puts $report $timing_before
 puts $report $timing_repaired
 puts $report ""
-puts $report "On the routed result's own extraction, before any repair of it:"
-puts $report $timing_routed
-puts $report $electrical_routed
-if {$electrical_mended ne ""} {
-  puts $report "after the repair on that extraction (placement estimates on its new nets):"
-  puts $report $electrical_mended
-}
+puts $report "Each round on the routed result's own extraction, each repair after it with"
+puts $report "placement estimates on its new nets:"
+puts $report [join $check_lines \n]
+puts $report "Macro outputs given a buffer: $macro_buffers"
 puts $report ""
 if {[llength $failures] > 0} {
   puts $report "FAIL"
