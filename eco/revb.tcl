@@ -214,9 +214,14 @@ set macro_buffers 0
 # the base's cells all survive. A held macro would stop buffering ahead of
 # its pins, and the resizer neither sizes nor moves one anyway.
 set clock_cells [lmap name $frozen {expr {[[[$block findInst $name] getMaster] isBlock] ? [continue] : $name}}]
+# Clock gates are left free of dont_touch: a held gate stops the resizer
+# from buffering the data net that feeds its enable (RSZ-3006 on
+# mouth_write_1_net_249 in the ECO of the eighteenth run). Their clock nets
+# are held, so no repair drives or sizes them, and the cell count below
+# fails if one changed.
 proc hold_clock {} {
   global block clock_cells
-  set_dont_touch [lmap name $clock_cells {get_cells $name}]
+  set_dont_touch [lmap name $clock_cells {expr {[string match *lgcp* [[[$block findInst $name] getMaster] getName]] ? [continue] : [get_cells $name]}}]
   foreach inst $clock_cells {
     foreach iterm [[$block findInst $inst] getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
