@@ -5,7 +5,7 @@ Kediri-DCE is delivered as one hard block, ``kediri_dce``, with 150 signal pins 
 
 For each revision ``make views`` gives GDS, LEF (an abstract with pins and blockages), Liberty timing models at the slow, typical and fast corners (each written in a session of its own from the SDC without its driving cells), the netlist, SPEF at each corner and the SDC of each mode. The three SPEF files come from the kit's one set of extraction rules, which has no corner models. The Liberty models cover the func mode only.
 
-What was run for these notes: sign-off in func and shift on the eighteenth run's layout and on Revision B's, the own clock report, the scan shift on both final netlists, the four-state check on the RTL and on both final netlists, and ``make views`` with its own read-back checks for both revisions. Chip-level timing with these views was not run, and neither revision is signed off (setup, slew and the clock tree are open).
+What was run for these notes: sign-off in func and shift on the eighteenth run's layout and on Revision B's, the own clock report, the scan shift on both final netlists, the four-state check on the RTL and on both final netlists, and ``make views`` with its own read-back checks for both revisions. Chip-level timing with these views was not run. Sign-off passes on both revisions; the specification's routed clock targets (insertion, skew, SRAM lead and port-register arrival) stay missed, as the figures below give. The GDS holds no metal or active fill (the flow's density fill step leaves the database unchanged), and sign-off did not check density: the chip's fill must cover the block's area.
 
 Pins
 ----
@@ -99,7 +99,7 @@ The servo controller samples ``servo_speed_step`` and ``servo_status`` on ``clk_
 Test
 ----
 
-``test_mode`` and ``scan_en`` are held at 0 in functional operation. For scan shift both are 1 and both clocks run at 25 MHz. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_servo``, each with a buffer at its ports. In the seventeenth run chains 0 to 6 hold 501 flops each and chain 7 holds 27 (3,534 flops), so a shift takes 501 cycles; ``make scan_shift`` shifts a pattern through every chain of the final netlist. In ``test_mode`` the resets act straight from their pins, and the clock gates are open while ``scan_en`` is 1.
+``test_mode`` and ``scan_en`` are held at 0 in functional operation. For scan shift both are 1 and both clocks run at 25 MHz. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_servo``, each with a buffer at its ports. In the eighteenth run chains 0 to 6 hold 501 flops each and chain 7 holds 27 (3,534 flops), so a shift takes 501 cycles; ``make scan_shift`` shifts a pattern through every chain of the final netlist. In ``test_mode`` the resets act straight from their pins, and the clock gates are open while ``scan_en`` is 1.
 
 Each ``scan_out`` leaves through an AND with ``test_mode``, added when the chains are stitched, so it is 0 in functional operation as in the RTL. The four-state check on the final netlist finds no unknown output after reset.
 
@@ -110,4 +110,4 @@ The block's supply pins are the VDD and VSS straps on TopMetal1, 4 um wide with 
 
 The chip's TopMetal2 straps run east to west across the block. Each crossing of a chip strap with one of our TopMetal1 straps of the same net, the ring's included, takes a TopVia2 stack and is a feed point. We sign off static IR drop with one VDD and one VSS chip strap in every 150 um of the block's height, VDD and VSS alternating every 75 um and a VDD strap on the block's horizontal centre line. That gives nine VDD and eight VSS chip straps, with a feed point at every crossing. The chip must place its straps at least that densely.
 
-The specification's 3% IR-drop limit per rail is the block's own share, from the feed points down to the cells. The chip's drop from its pads to the feed points adds to it and must fit in the chip's own budget. Chip straps wider than 5 um that run side by side for more than 50 um over the block need 5 um between them, by the kit's rule TM2.bR. On the seventeenth run's routed layout, sign-off measured a static drop of 0.12% (1.47 mV) on VDD and 0.11% on VSS at 54.7 mW with these feed points.
+The specification's 3% IR-drop limit per rail is the block's own share, from the feed points down to the cells. The chip's drop from its pads to the feed points adds to it and must fit in the chip's own budget. Chip straps wider than 5 um that run side by side for more than 50 um over the block need 5 um between them, by the kit's rule TM2.bR. On the eighteenth run's routed layout, sign-off measured a static drop of 0.12% (1.47 mV) on VDD and 0.11% on VSS at 54.8 mW with these feed points.

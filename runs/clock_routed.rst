@@ -68,29 +68,40 @@ The seventeenth run (commit ``52f813a``, :doc:`route_seventeenth`) changes the t
      - Limit
      - Twelfth run, routed
      - Seventeenth run, routed
+     - Eighteenth run, routed
    * - clk_core insertion, slow
      - 3.0 ns
      - 4.397
      - 3.250
+     - 3.323
    * - skew, slow / typical / fast
      - 0.6 ns
      - 1.870 / 1.476 / 1.220
      - 1.294 / 0.939 / 0.735
+     - 1.368 / 1.032 / 0.832
    * - SRAM lead, slow
      - 0 to 0.5 ns
      - up to 1.254
-     - up to 0.807 (history 0; the others inside)
+     - up to 1.111 (index 0); all 16 pins outside at some corner
+     - up to 1.183 (bank 1); all 16 pins outside at some corner
    * - port registers, slow
      - 2.5 ns
      - 3.648
      - 2.876
+     - 2.866
    * - Revision B ports, 4.2 ns from the clock root
      - not negative
      - -1.335
      - +0.181
+     - +0.191
    * - clock pin slew, typical (sign-off)
      - 150 ps
      - 537 (21 pins)
      - 264 (7 pins)
+     - 84 (0 pins)
+
+Correction: this table first gave the seventeenth run's SRAM lead as "up to 0.807 (history 0; the others inside)". That was only the first entry of the check's summary line, which names its first four misses; the check's full list on that run gives leads up to 1.111 ns and every SRAM clock pin outside 0 to 0.5 ns at some corner. The twelfth run's figure was read the same way and was not read again.
+
+The eighteenth run (:doc:`route_eighteenth`) keeps the seventeenth run's tree and adds four clock buffers ahead of eight register clock pins whose slew was over 120 ps at the typical corner (two on ``clk_core``, six on ``clk_servo``), which closes sign-off's clock pin slew and adds 73 ps to the insertion and skew figures, since one of those flops (bank 1's ``address[0]``) is now the latest sink. It is not a fifth attempt at these targets, and it changed nothing that limits them.
 
 Every figure improves, and the Revision B port check passes, but insertion, skew, the SRAM lead of history 0 and the port registers still miss. This is the fourth attempt at the routed tree, so the targets stay pending with these figures. What limits them now is the tree builder's latency balancing: the register tree starts behind nine delay buffers (1.05 ns) that match it to the gated trees, and ``-delay_buffer_derate 0`` did not stop it.

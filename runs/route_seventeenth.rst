@@ -116,6 +116,6 @@ Sign-off (``runs/signoff.csv``) leaves three classes open, each in ``signoff/pen
 - 26 pins over their slew limit at the slow corner, all but a few of them the 19 loads of ``_04094_``, an ``inv_1`` on a 2.5 mm net at 3.64 ns. No repair of the flow mended that net, in this run or the three before it. Its inverter follows a NAND with ``test_mode``, which the flow's constraints hold at 0, so the net is constant to every repair of the flow, while sign-off's shift mode makes it live. A repair with ``test_mode`` free, or in shift mode, would see it, and was not run;
 - clock pin slew of 264 ps on 7 of 3,534 pins at the typical corner, against 150 ps.
 
-Hold, recovery and capacitance pass at every corner. ``make clock_report`` on the routed layout gives 3.250 ns insertion (limit 3.0), skew 1.294, 0.939 and 0.735 ns (limit 0.6), history 0's clock pins up to 0.807 ns ahead of its flops (limit 0.5) and the port registers at up to 2.876 ns (limit 2.5). Revision B's 4.2 ns port check now passes with +0.181 ns. These figures are better than the twelfth run's (4.397, 1.870, 1.254 and 3.648 ns) but still miss, so the routed clock targets stay pending after four attempts (sixth, eighth, twelfth and seventeenth runs), with these as the best figures. What limits them is the tree builder's latency balancing: the register tree starts behind nine delay buffers (``delaybuf_83`` to ``delaybuf_91``, 1.05 ns at the slow corner), which match it to the trees behind the clock gates' copies, and ``-delay_buffer_derate 0`` did not stop the balancing when tried on the twelfth run's placement (76 delay buffers).
+Hold, recovery and capacitance pass at every corner. ``make clock_report`` on the routed layout gives 3.250 ns insertion (limit 3.0), skew 1.294, 0.939 and 0.735 ns (limit 0.6), history 0's clock pins up to 0.807 ns ahead of its flops (limit 0.5; corrected in :doc:`route_eighteenth`: that is the first entry of the check's summary, and its full list gives leads up to 1.111 ns with every SRAM clock pin outside the limit at some corner) and the port registers at up to 2.876 ns (limit 2.5). Revision B's 4.2 ns port check now passes with +0.181 ns. These figures are better than the twelfth run's (4.397, 1.870, 1.254 and 3.648 ns) but still miss, so the routed clock targets stay pending after four attempts (sixth, eighth, twelfth and seventeenth runs), with these as the best figures. What limits them is the tree builder's latency balancing: the register tree starts behind nine delay buffers (``delaybuf_83`` to ``delaybuf_91``, 1.05 ns at the slow corner), which match it to the trees behind the clock gates' copies, and ``-delay_buffer_derate 0`` did not stop the balancing when tried on the twelfth run's placement (76 delay buffers).
 
 Not done: a last ECO on the routed database for the one setup endpoint and ``_04094_`` was not written, since Revision B starts from this database and would have had to be run again. The wire fit was not repeated on these runs.

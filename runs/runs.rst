@@ -187,7 +187,7 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0 router
      - 459,168
      - 23,438
-   * - Seventeenth (:doc:`route_seventeenth`), the base
+   * - Seventeenth (:doc:`route_seventeenth`)
      - ``52f813a``
      - GDS, repair on the routed database, full sign-off
      - -0.043 (sign-off)
@@ -197,6 +197,16 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0 router, no DRC marker
      - 456,463
      - 23,191 (and 109,949 fill)
+   * - Eighteenth (:doc:`route_eighteenth`), the base: the seventeenth run's routed database and the last repair on it
+     - ``68e7cec``
+     - last repair on the routed database, GDS, full sign-off from a clean clone
+     - +0.155 (sign-off)
+     - 0 (sign-off)
+     - +0.022 (sign-off, fast)
+     - 0, 43 nets detoured (the seventeenth run's global route)
+     - 0 router, no DRC marker
+     - 456,920
+     - 23,242 (and 109,936 fill)
 
    * - Revision B ECO on the twelfth run (:doc:`revb_eco`)
      - ``c90f78a``
@@ -218,5 +228,15 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0 router, no DRC marker
      - 456,608
      - 106 changed
+   * - Revision B ECO on the eighteenth run (:doc:`revb_eco`)
+     - ``4ad717f``
+     - ECO with two routed rounds, GDS, full sign-off from a clean clone
+     - +0.254 (sign-off)
+     - 0 (sign-off)
+     - +0.031 (sign-off, fast)
+     - not run
+     - 0 router, no DRC marker
+     - 457,414
+     - 136 changed
 
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.
