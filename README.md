@@ -88,9 +88,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs and the four-state check. It takes about 20 minutes.
+It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs and the four-state check. It takes about 35 minutes on a shared 15-core machine.
 
-`make signoff` builds every view from a clean checkout to GDS (about 45 minutes on 8 threads), runs `signoff run signoff/kediri_dce.toml` in both modes (about 30 minutes) and then every own check with its damage tests: `check_layout` (floorplan check on the final database and the GDS check), `clock_report`, `scan_shift`, `fsm`, `xcheck`, `xcheck_netlist` and `views`. It then builds Revision B and runs its sign-off, the clock-tree comparison, the scan shift, the four-state check and the views on it, and lists every check that failed at the end. `make signoff RECORD=--record` renews `runs/signoff.csv`.
+`make signoff` builds every view from a clean checkout to GDS (about 45 minutes on 8 threads), runs `signoff run signoff/kediri_dce.toml` in both modes (about 30 minutes) and then every own check with its damage tests: `check_layout` (floorplan check on the final database and the GDS check), `clock_report`, `scan_shift`, `fsm`, `xcheck`, `xcheck_netlist` and `views`. It then builds Revision B and runs its sign-off, the clock-tree comparison, the scan shift, the four-state check and the views on it, and lists every check that failed at the end. `make signoff RECORD=--record` renews `runs/signoff.csv`. On this release it ends with `signoff: failed: clock_report`: the own check of the routed clock targets, which stay missed (see below); every other check passes.
 
 Revision B: `make revb` runs the ECO on the base's final database (`BASE=` another results folder), `make revb_signoff` signs it off, and `make clock_compare REVB_ODB=build/revb/results/6_final.odb` compares its clock tree with the base's. `make views` writes the hand-off views of a revision (`VIEW_RESULTS=`, `VIEW_SDC=`, `VIEW_OUT=`), and `make xcheck_netlist NETLIST=` runs the four-state check on a final netlist.
 
