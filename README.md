@@ -88,7 +88,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs and the four-state check. It takes about 35 minutes on a shared 15-core machine.
+It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs and the four-state check. It took 15 minutes on an idle 15-core machine and 34 minutes shared with other runs.
 
 `make signoff` builds every view from a clean checkout to GDS (about 45 minutes on 8 threads), runs `signoff run signoff/kediri_dce.toml` in both modes (about 30 minutes) and then every own check with its damage tests: `check_layout` (floorplan check on the final database and the GDS check), `clock_report`, `scan_shift`, `fsm`, `xcheck`, `xcheck_netlist` and `views`. It then builds Revision B and runs its sign-off, the clock-tree comparison, the scan shift, the four-state check and the views on it, and lists every check that failed at the end. `make signoff RECORD=--record` renews `runs/signoff.csv`. On this release it ends with `signoff: failed: clock_report`: the own check of the routed clock targets, which stay missed (see below); every other check passes.
 
