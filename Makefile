@@ -150,7 +150,7 @@ clean:
 	rm -rf $(WORK)
 
 # OWN CHECKS
-.PHONY: fsm test_fsm scan_shift test_scan_shift xcheck test_xcheck check_layout test_check_layout signoff power_sources
+.PHONY: fsm test_fsm mutant_proofs test_mutant_proofs scan_shift test_scan_shift xcheck test_xcheck check_layout test_check_layout signoff power_sources
 
 fsm:
 	bash formal/run_fsm.sh
@@ -162,6 +162,24 @@ test_fsm:
 		echo "fsm_default_holds: fails as it should"; \
 	else \
 		echo "fsm_default_holds: the check could not run"; exit 1; \
+	fi
+
+# Equivalence proofs of the surviving mutants, outside CI since they take
+# about ten minutes.
+MUTANT_WORK ?= build/mutant_proofs
+
+mutant_proofs:
+	python3 formal/mutants/run_mutants.py --work $(MUTANT_WORK)
+
+test_mutant_proofs:
+	@mkdir -p $(MUTANT_WORK)
+	@if python3 formal/mutants/run_mutants.py --only lookahead_flush --patch tests/cases/mutant_proof_flush_inverted.patch \
+		--work $(MUTANT_WORK)/damage > $(MUTANT_WORK)/mutant_proof_flush_inverted.log 2>&1; then \
+		echo "mutant_proof_flush_inverted: the proof missed the damage"; exit 1; \
+	elif grep -q "^lookahead_flush .* FAIL " $(MUTANT_WORK)/mutant_proof_flush_inverted.log; then \
+		echo "mutant_proof_flush_inverted: fails as it should"; \
+	else \
+		echo "mutant_proof_flush_inverted: the proof could not run"; exit 1; \
 	fi
 
 # The scan shift runs on the final netlist once there is one.

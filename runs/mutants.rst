@@ -75,3 +75,64 @@ With the new records the check passes with 27 of 30 caught (90%, bar 85%) and 18
     survivor 31 (all): rtl/kd_encoder.sv:197: u_encoder.copy_escapes_short[3] stuck at 0 in 'copy_gain(copy_short_count, MARGIN) + copy_escapes_short', in the logic of u_encoder.copy_margin (Yosys's $add, pin B, bit 3 of 4)
     survivor 92 (control): rtl/kd_match_lookahead.sv:115: u_match.u_lookahead.issue stuck at 1 as the condition of 'end else if (issue && i < 2) begin', in the logic of u_match.u_lookahead.slot_flush
     survivor 108 (control): rtl/kd_staging.sv:257: u_staging.access_valid is never reset
+
+Equivalence proofs of the survivors
+-----------------------------------
+
+We then checked each of the five survivors formally, with the mutated RTL against the original in a miter. The two versions of the unit get the same inputs and start from the same state, and every output is compared in every cycle. Each version is flattened by Yosys with ``read_slang``. The latch of every clock gate is turned into a flop enable (``formalff -declockgate``), and every flop becomes an output, so that the miter starts both versions from the same state (flops without a reset free, but equal) and compares the state as well. The proofs are k-inductions on ``smtbmc`` with z3, run by ``make mutant_proofs`` (``formal/mutants/run_mutants.py``, one ``.sby``, mutant patch and property file per proof). The target fails when a proof fails or is undecided, and ``make test_mutant_proofs`` runs the lookahead proof on a visible damage (``tests/cases/mutant_proof_flush_inverted.patch``, the flush bit of an arriving byte inverted), which gives a counterexample at step 9.
+
+Every proof assumes the following of its inputs:
+
+- The unit's reset is low for the first 8 cycles and for at least 8 cycles whenever it falls again, the minimum length of ``rst_core_n`` in the specification. The local reset flop follows the pin by three edges at both ends, so the unit sees the same length.
+- ``scan_en`` is low (mode ``func``).
+- Every other input is free in every cycle, unless a proof below constrains it.
+
+The SRAM wrappers are removed and their pins become ports of the unit. Their read data is a free input in every cycle, given to both versions alike, and their address, enable and write data are compared as outputs, so the two memories see the same accesses and hold the same words. The head table of survivor 28 is the exception described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 40 10 10 10
+
+   * - Survivor
+     - Unit of the miter
+     - Compared differently, and the neighbour assumptions
+     - Result
+     - Induction length
+     - Time
+   * - 25
+     - encoder, packer and staging, as connected in the top level
+     - A marker (an empty record or a file mark) is the only item of its record, so it arrives with ``mt_last`` and after a last item or a reset, as the ingress makes it. The symbol, the packer's output and queued word and keep, and the word and keep of the staging input slot are compared only where their valid flag is set.
+     - pass
+     - 12
+     - 173 s
+   * - 28
+     - ``kd_match_bucket`` with the advance gate and ``advanced`` flop of ``kd_match``
+     - A lookup is issued only while the table is ready (``kd_match`` takes bytes only then). The count is compared as ``count > 0`` and ``count > 1``, the only way ``kd_match`` reads it. Head-table words and the forwarded buckets may differ in a count of 2 against 3, and the mutant's read data is free within that relation. The proof shows that every word written to the head table keeps the relation, and the table is cleared after every reset before the first lookup, so the relation holds for every word read.
+     - pass
+     - 16
+     - 29 s
+   * - 31
+     - ``kd_encoder``
+     - The two margin registers may differ by 8 where the mutant's is still 32 or more. Invariants: a running copy has at least 2 bytes and at most one escape per byte taken, the saving is never below minus the bytes counted since the last check, and the parse stage's byte counts are consistent.
+     - pass
+     - 12
+     - 14 s
+   * - 92
+     - ``kd_match_lookahead`` with the advance gate and advance of ``kd_match``
+     - A byte arrives only while the pipeline does not hold. ``issue_flush`` is compared when a last item issues, and the flush bits of queued last items must agree.
+     - pass
+     - 20
+     - 12 s
+   * - 108
+     - ``kd_staging``
+     - ``access_valid`` is compared from the first edge on, except in the first cycle of a later reset, where the original is cleared at once and the mutant keeps its value up to the next edge.
+     - pass
+     - 16
+     - 190 s
+
+Survivor 92 needs a second step, because the lookahead does pass a different flush bit with an item that is not last. The match search copies the flush bit with its item through stages 1 to 5 to ``mt_flush`` (``kd_match``, item pipeline and output registers), which we took from the RTL as read and did not prove. A second miter of encoder, packer and staging, with the same RTL in both versions, gives the mutant its own ``mt_flush`` that must agree only with a valid last item. It compares everything as for survivor 25, with the flush bit and end code of the parse stage compared for a valid last item and ``sy_flush`` with ``sy_record_end``.
+This second proof passes (induction length 12, 101 s), so the mutant's flush bits reach no port. All six proofs take about nine minutes on one core each.
+
+Several first attempts failed, none of them at a port. The staging proof first compared ``access_valid`` in every cycle and failed at step 11, in the first cycle of a second reset, which led to the exception in the table. The inductions of the encoder proofs failed until we added invariants that hold from reset (a running copy of at least 2 bytes, consistent byte counts in the parse stage, ``sy_record_end`` only with ``sy_valid``), and one failure came from a case statement that Yosys had turned into a ROM, whose contents the induction left free, so the proofs now map every memory to flops.
+
+The five arguments of the table above therefore hold, with two corrections. The flush bit of survivor 92 also changes in cycles without a valid item, and the symbol of survivor 25 does reach the packer's output word and the staging input slot in cycles without a valid word, where no later stage takes it. Nothing was turned into a bench stimulus, since no proof gave a counterexample. What stays unproven is the copy of the flush bit through the stages of ``kd_match`` for survivor 92 and the neighbour assumptions themselves (marker items from the ingress, lookups only while the table is ready), which rest on the RTL as read.

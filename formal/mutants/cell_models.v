@@ -1,0 +1,19 @@
+// Clock gate cell with its enable latch, for the equivalence proofs.
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  always @* begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
