@@ -34,6 +34,11 @@ if {[file exists $spef]} {
     read_spef -corner $corner $spef
   }
   set parasitics "extracted, [file tail $spef]"
+} elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_routing"} {
+  # The routes that the global-route stage stored in the database.
+  source $::env(DESIGN_DIR)/estimates.tcl
+  estimate_parasitics -global_routing
+  set parasitics "global routing"
 } else {
   source $::env(DESIGN_DIR)/estimates.tcl
   estimate_parasitics -placement
