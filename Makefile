@@ -25,7 +25,7 @@ FLOW_FILES = flow/config.mk flow/estimates.tcl constraints/kediri_dce.sdc
 SYNTH_INPUTS = $(VERILOG_FILES) flow/synth.tcl $(FLOW_FILES)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/tapcell.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(FLOW_FILES)
 PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
-CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl $(FLOW_FILES)
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_lib.tcl flow/clock_trunk.tcl flow/clock_trim.tcl $(FLOW_FILES)
 GRT_INPUTS = flow/post_global_route.tcl $(FLOW_FILES)
 ROUTE_INPUTS = flow/pre_route.tcl flow/route_extract.tcl flow/route_repair.tcl scripts/scale_spef.py $(FLOW_FILES)
 ECO_INPUTS = flow/eco.tcl flow/eco_lib.tcl flow/extract.tcl flow/fastroute.tcl scripts/scale_spef.py $(FLOW_FILES)
@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final gds report rc_fit picture check_floorplan test_check_floorplan clock_report test_clock_report ci clean
+.PHONY: all synth floorplan place cts grt route eco final gds report rc_fit picture check_floorplan test_check_floorplan clock_report test_clock_report clock_map ci clean
 
 all: place
 
@@ -116,14 +116,26 @@ test_check_floorplan: place
 	done
 
 # CLOCK TREE REPORT
-# On the final layout once there is one, else on the tree.
+# On the final layout once there is one, else on the tree. On the global
+# route with CLOCK_ODB=$(RESULTS)/5_1_grt.odb CLOCK_PARASITICS=global_routing.
 CLOCK_ODB ?= $(if $(wildcard $(RESULTS)/6_final.odb),$(RESULTS)/6_final.odb,$(RESULTS)/4_cts.odb)
+CLOCK_PARASITICS ?= placement
 
 clock_report: cts
 	@failed=0; for mode in func shift; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$mode \
-			CLOCK_MODE=$$mode CLOCK_ODB=$(CLOCK_ODB) || failed=1; \
+			CLOCK_MODE=$$mode CLOCK_ODB=$(CLOCK_ODB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) || failed=1; \
 	done; exit $$failed
+
+# CLOCK LATENCY MAP
+# Arrival of every clk_core sink by group, unit and region, with a picture
+# of the tree over the floorplan.
+CLOCK_MAP ?= $(WORK)/clock_map
+
+clock_map: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_map.tcl RUN_LOG_NAME_STEM=clock_map \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_MAP_DIR=$(CLOCK_MAP) > /dev/null
+	$(PYTHON_EXE) scripts/clock_map.py $(CLOCK_MAP) --png $(CLOCK_MAP)/map.png | tee $(CLOCK_MAP)/summary.txt
 
 test_clock_report: cts
 	@for test in tests/cases/clock_report_*.tcl; do \

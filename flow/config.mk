@@ -95,6 +95,20 @@ export TNS_END_PERCENT = 100
 # without branch-point buffers, which delay every level.
 export KD_GATE_SPAN = 300
 export KD_GATE_SINKS = 48
+# The designed tree (flow/clock_trunk.tcl, the specification's clock tree
+# section) splits a trunk of buf_16 steps of at most 400 um 2, 4 and 4 ways
+# into 32 taps of at most 8 heads each. KD_CLOCK_TREE = builder gives the
+# tree builder the whole tree, with the trims of flow/clock_trim.tcl, as in
+# release 1.0.
+export KD_CLOCK_TREE ?= designed
+export KD_TRUNK_SPLITS = 2 4 4
+export KD_TRUNK_STEP = 400
+export KD_TRUNK_BUFFER = sg13g2_buf_16
+export KD_TAP_HEADS = 8
+export KD_MACRO_CROSSING = 400
+export KD_HEAD_BUFFER = sg13g2_buf_1
+export KD_SRAM_HEAD_BUFFER = sg13g2_buf_1
+export KD_SRAM_TUNE_CELLS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \

@@ -1,4 +1,5 @@
 source $::env(DESIGN_DIR)/estimates.tcl
+source $::env(DESIGN_DIR)/clock_lib.tcl
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAM clock pins a macro tree of their own
@@ -144,3 +145,8 @@ foreach gate [$block getInsts] {
 }
 global_connect
 puts "Clock gates: $gates cloned, $copies copies added"
+
+# DESIGNED TREE
+if {$::env(KD_CLOCK_TREE) eq "designed"} {
+  source $::env(DESIGN_DIR)/clock_trunk.tcl
+}
