@@ -28,7 +28,7 @@ PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_chains.tcl flo
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_lib.tcl flow/clock_trunk.tcl flow/clock_trim.tcl $(FLOW_FILES)
 GRT_INPUTS = flow/post_global_route.tcl $(FLOW_FILES)
 ROUTE_INPUTS = flow/pre_route.tcl flow/route_extract.tcl flow/route_repair.tcl scripts/scale_spef.py $(FLOW_FILES)
-ECO_INPUTS = flow/eco.tcl flow/eco_lib.tcl flow/extract.tcl flow/fastroute.tcl scripts/scale_spef.py $(FLOW_FILES)
+ECO_INPUTS = flow/eco.tcl flow/eco_lib.tcl flow/clock_lib.tcl flow/extract.tcl flow/fastroute.tcl scripts/scale_spef.py $(FLOW_FILES)
 FINAL_INPUTS = $(FLOW_FILES)
 
 # A stage runs again only when the content of its inputs, the stamp of the
@@ -277,6 +277,36 @@ signoff: final
 # holds, from the floorplan's straps.
 power_sources: floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/power_sources.tcl RUN_LOG_NAME_STEM=power_sources POWER_SOURCES=$(WORK)/power_sources.toml
+
+# WORKLOAD POWER
+# Power at the typical corner on the sustained workload and on the credits
+# test while staging holds the pipeline, each with the clock network's share,
+# for example make power_workloads POWER_ODB=<6_final.odb> POWER_SPEF=<6_final.spef>
+.PHONY: power_workloads test_power_workloads
+
+POWER_ODB ?= $(RESULTS)/6_final.odb
+POWER_SPEF ?= $(RESULTS)/6_final.spef
+POWER_WORK ?= $(CURDIR)/build/power_workloads
+POWER_REPORT ?= $(CURDIR)/build/power_workloads.txt
+POWER_WORKLOADS = python3 scripts/power_workloads.py --odb $(POWER_ODB) --spef $(POWER_SPEF) --work $(POWER_WORK)
+
+power_workloads:
+	$(POWER_WORKLOADS) --report $(POWER_REPORT)
+
+# The case puts a window after the end of its test. The simulation build of
+# power_workloads is reused while the netlist is the same.
+test_power_workloads:
+	@mkdir -p $(POWER_WORK)
+	@for test in tests/cases/power_workloads_*.json; do \
+		case=$$(basename $$test .json); \
+		$(POWER_WORKLOADS) --windows $$test --report $(POWER_WORK)/$$case.txt > $(POWER_WORK)/$$case.log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 1 ] && tail -1 $(POWER_WORK)/$$case.log | grep -q "before the window's end.*FAIL$$"; then \
+			echo "$$case: fails as it should"; \
+		else \
+			echo "$$case: the check missed the damage"; exit 1; \
+		fi; \
+	done
 
 # CLOCK TREE COMPARISON
 # Every clock cell and clock net of Revision B against the base, for example

@@ -184,6 +184,174 @@ dict for {name pins} $slow_pins {
   }
 }
 
+# SRAM CLOCK LEAD
+# On the routed extraction an SRAM can lead or trail its partner flops by
+# more than the tree stage's estimate allowed. Each SRAM head whose lead
+# falls outside 0.05 to 0.45 ns at some corner (in the repairs after the
+# first routing, only a head that fails the clock report's rule) tries both
+# its buffers at other sizes, or a delay cell for the second, and keeps the
+# change with the least miss. A pin that leaves a net and joins it again
+# loses its place in the net's extraction, so the sizes are timed on the
+# head's own net as it is. The trunk net one level up is timed without the
+# new wire to the head, which makes its leads look larger by the wire's
+# delay; the extraction after routing then gives the true lead and the
+# repairs size again on it.
+
+# The summed distance of an SRAM head's lead windows outside 0.05 to 0.45 ns,
+# narrowed by a margin, and the windows at the three corners. An SRAM clock
+# earlier than 0.55 ns before the latest flop counts as a miss too, since
+# the skew limit of 0.6 ns takes the SRAM pins in.
+proc miss_of {clock_pins partners margin} {
+  set miss 0.0
+  set windows {}
+  foreach corner {slow typ fast} {
+    lassign [lead_window $clock_pins $partners $corner] low high
+    set miss [expr {$miss + max(0.0, 0.05 + $margin - $low) + max(0.0, $high - 0.45 + $margin)}]
+    foreach pin $clock_pins {
+      set miss [expr {$miss + max(0.0, [dict get $::latest_flop $corner] - 0.55 - [arrival $pin $corner])}]
+    }
+    lappend windows [format "%.3f to %.3f" $low $high]
+  }
+  return [list $miss [join $windows ", "]]
+}
+
+proc latest_flops {} {
+  sta::worst_slack_cmd max
+  set ::latest_flop {}
+  foreach corner {slow typ fast} {
+    set latest 0.0
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+      if {[string match *lgcp* [get_name [[$pin instance] cell]]]} {
+        continue
+      }
+      set at [arrival $pin $corner]
+      if {$at ne "" && $at > $latest} {
+        set latest $at
+      }
+    }
+    dict set ::latest_flop $corner $latest
+  }
+}
+
+set ::sram_first_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_16}
+set ::sram_second_cells {sg13g2_buf_8 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+
+# Whether a head meets the clock report's rule: 0 to 0.5 ns of lead at every
+# corner, and no more than 0.6 ns before the latest flop.
+proc head_passes {clock_pins partners} {
+  foreach corner {slow typ fast} {
+    lassign [lead_window $clock_pins $partners $corner] low high
+    set earliest [tcl::mathfunc::min {*}[lmap pin $clock_pins {arrival $pin $corner}]]
+    if {$low < 0.0 || $high > 0.5 || $earliest < [dict get $::latest_flop $corner] - 0.6} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc sram_leads {label allow_up} {
+  global block
+  latest_flops
+  set missed 0
+  foreach second [$block getInsts] {
+    if {![string match clksram_*_pins [$second getName]]} {
+      continue
+    }
+    set first [$block findInst [string range [$second getName] 0 end-5]]
+    set input [$first findITerm A]
+    set clock_pins {}
+    set partners {}
+    foreach sink [[[driver_of_inst $second] getNet] getITerms] {
+      if {[$sink getIoType] eq "INPUT"} {
+        lappend clock_pins [sta_pin $sink]
+        lappend partners {*}[sram_partners [$sink getInst] [[$sink getMTerm] getName]]
+      }
+    }
+    set partners [lsort -unique $partners]
+    sta::worst_slack_cmd max
+    lassign [miss_of $clock_pins $partners 0.0] miss windows
+    if {$miss <= 0.0 || !$allow_up && [head_passes $clock_pins $partners]} {
+      continue
+    }
+    incr missed
+    set home [$input getNet]
+    set best [list $miss [[$first getMaster] getName] [[$second getMaster] getName] $home $windows]
+
+    # Sizes on the head's own net first, which keeps its extraction. Only
+    # where they cannot bring the lead inside, and only in the first pass,
+    # the head moves to the trunk net one level up.
+    set nets [list $home]
+    set up [pin_named [[driver_of $home] getInst] A]
+    if {$allow_up && $up ne "" && [llength [[$up getNet] getITerms]] <= 8} {
+      lappend nets [$up getNet]
+    }
+    foreach net $nets {
+      if {$net ne $home} {
+        if {[lindex $best 0] <= 0.0} {
+          break
+        }
+        $input disconnect
+        $input connect $net
+      }
+      foreach first_master $::sram_first_cells {
+        foreach second_master $::sram_second_cells {
+          $first swapMaster [[ord::get_db] findMaster $first_master]
+          $second swapMaster [[ord::get_db] findMaster $second_master]
+          sta::worst_slack_cmd max
+          set margin [expr {$net eq $home ? 0.0 : 0.03}]
+          lassign [miss_of $clock_pins $partners $margin] candidate candidate_windows
+          if {$candidate < [lindex $best 0] - 1e-6} {
+            set best [list $candidate $first_master $second_master $net $candidate_windows]
+          }
+        }
+      }
+    }
+    lassign $best miss first_master second_master net windows
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+    $first swapMaster [[ord::get_db] findMaster $first_master]
+    $second swapMaster [[ord::get_db] findMaster $second_master]
+    note [format "  %s: %s and %s on %s, lead %s ns (slow, typ, fast)%s" [$first getName] $first_master $second_master [$net getName] \
+      $windows [expr {$net eq $home ? "" : ", timed without the new wire"}]]
+  }
+  note "$label: $missed SRAM heads changed"
+  return $missed
+}
+
+# Counts the SRAM heads whose lead falls outside 0 to 0.5 ns at some corner,
+# or whose clock comes more than 0.6 ns before the latest flop's.
+proc sram_lead_misses {} {
+  global block
+  latest_flops
+  set misses 0
+  foreach second [$block getInsts] {
+    if {![string match clksram_*_pins [$second getName]]} {
+      continue
+    }
+    set clock_pins {}
+    set partners {}
+    foreach sink [[[driver_of_inst $second] getNet] getITerms] {
+      if {[$sink getIoType] eq "INPUT"} {
+        lappend clock_pins [sta_pin $sink]
+        lappend partners {*}[sram_partners [$sink getInst] [[$sink getMTerm] getName]]
+      }
+    }
+    if {![head_passes $clock_pins [lsort -unique $partners]]} {
+      incr misses
+    }
+  }
+  return $misses
+}
+
+source $::env(DESIGN_DIR)/clock_lib.tcl
+if {$::env(KD_CLOCK_TREE) eq "designed"} {
+  sram_leads "SRAM heads" 1
+  estimate_parasitics -placement
+  eco_read_extraction $root
+}
+
 repair $root repaired
 place_and_route $snapshot first
 
@@ -196,6 +364,11 @@ for {set round 1} {$round <= 3} {incr round} {
   eco_read_extraction $root
   note [eco_slack_line "round $round"]
   set misses [electrical "round $round"]
+  if {$::env(KD_CLOCK_TREE) eq "designed"} {
+    set sram_misses [sram_lead_misses]
+    note "round $round: $sram_misses SRAM heads outside 0 to 0.5 ns"
+    incr misses $sram_misses
+  }
   if {$misses == 0 && [eco_worst max] >= 0.05 && [eco_worst min] >= 0.02} {
     break
   }
@@ -205,6 +378,11 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set snapshot [eco_snapshot]
   global_route -start_incremental
+  if {$::env(KD_CLOCK_TREE) eq "designed"} {
+    sram_leads "repair$round SRAM heads" 0
+    estimate_parasitics -placement
+    eco_read_extraction $root
+  }
   repair $root repair$round
   place_and_route $snapshot repair$round
 }

@@ -30,10 +30,18 @@ read_sdc $::env(KD_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef [file rootname $::env(CLOCK_ODB)].spef
 if {[file exists $spef]} {
-  foreach corner $corners {
-    read_spef -corner $corner $spef
+  # The kit's extraction has one corner. Capacitance is scaled by 1.12 at
+  # the slow corner and 0.88 at the fast one, as sign-off and the flow's
+  # repairs after routing do.
+  foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
+    set corner_spef $spef
+    if {$factor != 1.0} {
+      set corner_spef [file rootname $spef]_$corner.spef
+      exec python3 $::env(DESIGN_DIR)/../scripts/scale_spef.py $spef $corner_spef $factor
+    }
+    read_spef -corner $corner $corner_spef
   }
-  set parasitics "extracted, [file tail $spef]"
+  set parasitics "extracted, [file tail $spef], capacitance scaled 1.12 slow and 0.88 fast"
 } elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_routing"} {
   # The routes that the global-route stage stored in the database.
   source $::env(DESIGN_DIR)/estimates.tcl
