@@ -82,9 +82,13 @@ def summary(sinks, cells, die):
     lines.append("")
 
     # By unit and region.
+    # Flops that synthesis named at the top level take the unit of their gate.
     cells_by = collections.defaultdict(list)
     for sink in sinks:
-        cells_by[(sink["unit"], region(float(sink["x"]), float(sink["y"]), die))].append(sink)
+        unit = sink["unit"]
+        if not unit.startswith("u_"):
+            unit = sink["gate"].split(".")[0] if sink["gate"] else "top level"
+        cells_by[(unit, region(float(sink["x"]), float(sink["y"]), die))].append(sink)
     rows = []
     for (unit, place), members in sorted(cells_by.items()):
         low, high, mean = span([float(sink["slow"]) for sink in members])
