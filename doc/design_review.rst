@@ -247,3 +247,56 @@ The change that gates the match search, encoder and packer clocks and gives each
      - Coarse synthesis
 
 The bench on this checkout, which also holds the later bench cases for short flushed records and escaped short copies, passed all 14 items in 337 s (``signoff run --only design,bench``), with 999 input bytes per 1,000 cycles and a longest flush latency of 22 cycles. It covers G1, G2 and G7 only as far as its runs reach, and it does not drive ``test_mode`` or scan. No fault in the gated registers or the reset release was found. G6 is a fault of the specification's text alone, and G8 is a wording fault of the reason.
+
+Designed clock tree
+-------------------
+
+The designed ``clk_core`` tree (specification, "Clock tree") was reviewed against the requirements and the specification's sections on clocks, floorplan, port budgets and Revision B. The review recomputed the clock budget from the kit's slow, typical and fast Liberty and the fitted wire values with small scripts, read the flow's clock scripts, and ran no flow stage. What each row then led to is in its last column, with the run that covers it (run record "Designed clock tree").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The second buffer of an SRAM head drives about 8 fF, where ``buf_1`` to ``buf_8`` differ by at most 0.03 ns at the slow corner. Only the delay cell moves the lead, by about 0.1 ns, so sizing cannot correct an SRAM whose partners arrive far from the tree stage's estimate.
+     - Serious
+     - The last repair on the routed database now sets the leads on the extraction, with both buffers resized and, where sizes cannot do it, the head moved one trunk level up (``flow/eco.tcl``).
+     - nineteenth run: every SRAM pin 0.004 to 0.483 ns ahead of its flops, ``make clock_report``
+   * - T2
+     - A head accepted with 0.05 ns of lead at the tree stage ends at -0.07 ns once the routes move its partner flops by 0.12 ns. Partners under local trees of 4 and of 48 flops differ by 0.25 to 0.41 ns, which leaves no room in a 0.5 ns window.
+     - Serious
+     - In part. The tree stage sizes for the middle of the window, and the last repair checks every pin on the routed extraction and repeats while one is outside 0 to 0.5 ns. The aim of 0.1 to 0.4 ns at every corner was not reached, because the partner flops of one SRAM spread by up to 0.37 ns.
+     - nineteenth run: every SRAM pin 0.004 to 0.483 ns ahead of its flops, ``make clock_report``
+   * - T3
+     - The port registers have 0.3 ns between the budget's 2.2 ns and the 2.5 ns limit, at the die edges where routing adds most.
+     - Serious
+     - No change. The port registers hang under the taps like every other flop and arrive with them.
+     - nineteenth run: 1.677 to 1.997 ns routed, ``make clock_report``
+   * - T4
+     - The specification says every local tree has two levels, and nothing checks it. A 48-flop tree takes about 0.25 ns longer than a 4-flop one, and a gate head 0.04 ns longer than a ``buf_1`` head.
+     - Minor
+     - The builder's log of every run gives ``Path depth 2 - 2`` on all 213 nets that it builds, and the latency map finds every flop nine stages from the pin. No minimum cluster size was set, and the spread below the heads is part of the measured skew.
+     - tree stage log; ``make clock_map`` on the nineteenth run
+   * - T5
+     - The clock pin lies inside the bank column's x range, so a spine due north crosses bank 5, where Metal1 to Metal4 are blocked and the Metal5 straps run across it.
+     - Minor
+     - No change. Legalization puts the spine's middle buffer at (1,668, 418) um, in the channel between banks 4 and 5, so the wire to it from the buffer at the pin crosses bank 5's span. That net is not among the nets detoured at global route, and its delay is inside the measured insertion of 2.108 ns; its route was not inspected further.
+     - nineteenth run, ``reports/detours.txt``
+   * - T6
+     - Three spine buffers are not guaranteed. The script places one more than the 400 um steps to the middle of the heads, and a middle over 800 um from the pin gives four, and ten stages to the flops.
+     - Minor
+     - The specification now gives the rule and says it makes three buffers on this floorplan. The stage prints the count (``Clock trunk: 3 stages from the pin to the split``).
+     - Tree stage log of every run since trial 5
+   * - T7
+     - The specification said the trunk splits by count of heads, where the script splits the 32 tap groups by count of taps.
+     - Minor
+     - Wording fixed in the specification.
+     - Reading
+
+The review found the budget sound: a chain rebuilt from the Liberty gives 2.02 to 2.31 ns to the flops, a 400 um ``buf_16`` step 0.14 to 0.18 ns with 0.012 ns of wire RC, and the trunk's own skew 0.01 to 0.05 ns, since a buffer's delay depends on its whole net's load. It found no driver over 8 loads, enough enable slack for gates moved beside their root buffers, and no new hazard in shift mode. Every leaf can be full, which Revision B allows because it adds no flop.
+

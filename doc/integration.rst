@@ -5,12 +5,12 @@ Kediri-DCE is delivered as one hard block, ``kediri_dce``, with 150 signal pins 
 
 For each revision ``make views`` gives GDS, LEF (an abstract with pins and blockages), Liberty timing models at the slow, typical and fast corners (each written in a session of its own from the SDC without its driving cells), the netlist, SPEF at each corner and the SDC of each mode. The three SPEF files come from the kit's one set of extraction rules, which has no corner models. The Liberty models cover the func mode only.
 
-What was run for these notes: sign-off in func and shift on the eighteenth run's layout and on Revision B's, the own clock report, the scan shift on both final netlists, the four-state check on the RTL and on both final netlists, and ``make views`` with its own read-back checks for both revisions. Chip-level timing with these views was not run. Sign-off passes on both revisions; the specification's routed clock targets (insertion, skew, SRAM lead and port-register arrival) stay missed, as the figures below give. The GDS holds no metal or active fill (the flow's density fill step leaves the database unchanged), and sign-off did not check density: the chip's fill must cover the block's area.
+What was run for these notes: sign-off in func and shift on the nineteenth run's layout and on Revision B's, the own clock report, the scan shift on both final netlists, the four-state check on the RTL and on both final netlists, and ``make views`` with its own read-back checks for both revisions. Chip-level timing with these views was not run. Sign-off and the own clock report pass on both revisions, with the figures below. The GDS holds no metal or active fill (the flow's density fill step leaves the database unchanged), and sign-off did not check density: the chip's fill must cover the block's area.
 
 Pins
 ----
 
-Pin positions are those of the eighteenth run (commit ``68e7cec``, the same as the seventeenth run's) and, for Revision B, of the ECO on it. The LEF view of each revision holds the exact positions and layers.
+Pin positions are those of the nineteenth run (commit ``100fd93``, the same as the eighteenth run's, since the pin scripts did not change) and, for Revision B, of the ECO on it. The LEF view of each revision holds the exact positions and layers.
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +51,9 @@ Clocks
 - Both clocks must run while their resets are low.
 - Port timing assumes an ``sg13g2_buf_4`` driving each input, clocks included, and a 20 fF load on each output.
 - The ``host_`` and ``fmt_`` budgets count from the mean clock arrival at our port registers, which the Liberty view carries. The chip clocks its host and formatter interface registers to that arrival.
-- The specification limits the clock arrival at our port registers to 2.5 ns at the slow corner, so that a chip that times from its clock root would still meet Revision B's 4.2 ns. The eighteenth run misses it: the port registers are clocked at 2.46 to 2.87 ns. Timed from the clock root with 4.2 ns port delays, every port still meets its budget, the worst (``fmt_link_up``) with 0.191 ns to spare.
+- The specification limits the clock arrival at our port registers to 2.5 ns at the slow corner, so that a chip that times from its clock root would still meet Revision B's 4.2 ns. The nineteenth run clocks them at 1.68 to 2.00 ns. Timed from the clock root with 4.2 ns port delays, every port meets its budget, the worst (``fmt_tdata[44]``) with 1.066 ns to spare.
 
-Clock figures of the eighteenth run, from ``make clock_report`` on the final layout with extracted parasitics, for the chip's clock planning. They miss the specification's limits and stand as measured.
+Clock figures of the nineteenth run, from ``make clock_report`` on the final layout with its extraction (capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one), for the chip's clock planning.
 
 .. list-table::
    :header-rows: 1
@@ -62,14 +62,22 @@ Clock figures of the eighteenth run, from ``make clock_report`` on the final lay
      - Slow
      - Typical
      - Fast
-   * - clk_core insertion at the register clock pins, mean (min to max)
-     - 2.684 ns (1.955 to 3.323)
-     - not reported
-     - not reported
+   * - clk_core insertion at the clock pins of flops and SRAMs, mean (min to max)
+     - 1.884 ns (1.526 to 2.108)
+     - 1.240 ns (1.009 to 1.408)
+     - 0.864 ns (0.710 to 0.994)
    * - clk_core skew over all sinks, SRAM clock pins included
-     - 1.368 ns
-     - 1.032 ns
-     - 0.832 ns
+     - 0.582 ns
+     - 0.399 ns
+     - 0.284 ns
+   * - clock arrival at the host and egress port registers
+     - 1.677 to 1.997 ns
+     - 1.091 to 1.325 ns
+     - 0.750 to 0.931 ns
+   * - SRAM clock pins ahead of the flops around them
+     - 0.041 to 0.483 ns
+     - 0.023 to 0.319 ns
+     - 0.004 to 0.232 ns
 
 The SRAM models of the kit come at the slow, typical and fast corners, and every timing figure here uses the corner's own model. The power figure is at the typical corner, which is sign-off's default for power.
 
@@ -99,7 +107,7 @@ The servo controller samples ``servo_speed_step`` and ``servo_status`` on ``clk_
 Test
 ----
 
-``test_mode`` and ``scan_en`` are held at 0 in functional operation. For scan shift both are 1 and both clocks run at 25 MHz. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_servo``, each with a buffer at its ports. In the eighteenth run chains 0 to 6 hold 501 flops each and chain 7 holds 27 (3,534 flops), so a shift takes 501 cycles; ``make scan_shift`` shifts a pattern through every chain of the final netlist. In ``test_mode`` the resets act straight from their pins, and the clock gates are open while ``scan_en`` is 1.
+``test_mode`` and ``scan_en`` are held at 0 in functional operation. For scan shift both are 1 and both clocks run at 25 MHz. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_servo``, each with a buffer at its ports. In the nineteenth run chains 0 to 6 hold 501 flops each and chain 7 holds 27 (3,534 flops), so a shift takes 501 cycles; ``make scan_shift`` shifts a pattern through every chain of the final netlist. In ``test_mode`` the resets act straight from their pins, and the clock gates are open while ``scan_en`` is 1.
 
 Each ``scan_out`` leaves through an AND with ``test_mode``, added when the chains are stitched, so it is 0 in functional operation as in the RTL. The four-state check on the final netlist finds no unknown output after reset.
 
@@ -110,4 +118,4 @@ The block's supply pins are the VDD and VSS straps on TopMetal1, 4 um wide with 
 
 The chip's TopMetal2 straps run east to west across the block. Each crossing of a chip strap with one of our TopMetal1 straps of the same net, the ring's included, takes a TopVia2 stack and is a feed point. We sign off static IR drop with one VDD and one VSS chip strap in every 150 um of the block's height, VDD and VSS alternating every 75 um and a VDD strap on the block's horizontal centre line. That gives nine VDD and eight VSS chip straps, with a feed point at every crossing. The chip must place its straps at least that densely.
 
-The specification's 3% IR-drop limit per rail is the block's own share, from the feed points down to the cells. The chip's drop from its pads to the feed points adds to it and must fit in the chip's own budget. Chip straps wider than 5 um that run side by side for more than 50 um over the block need 5 um between them, by the kit's rule TM2.bR. On the eighteenth run's routed layout, sign-off measured a static drop of 0.12% (1.47 mV) on VDD and 0.11% on VSS at 54.8 mW with these feed points.
+The specification's 3% IR-drop limit per rail is the block's own share, from the feed points down to the cells. The chip's drop from its pads to the feed points adds to it and must fit in the chip's own budget. Chip straps wider than 5 um that run side by side for more than 50 um over the block need 5 um between them, by the kit's rule TM2.bR. On the nineteenth run's routed layout, sign-off measured a static drop of 0.08% (1.02 mV) on VDD and 0.09% (1.10 mV) on VSS at 51.8 mW with these feed points.

@@ -1,6 +1,27 @@
 Revision B by ECO
 =================
 
+On the nineteenth run
+---------------------
+
+The ECO script was not changed for release 1.1. On the nineteenth run's final database (commit ``100fd93``, designed clock tree), in the same clean clone, ``build/revb/revb_cells.txt`` gives::
+
+    added       73
+    resized      6
+    moved       79
+    removed      0
+    total      158 (limit 1500)
+
+    Added by master: sg13g2_antennanp 57 sg13g2_buf_2 5 sg13g2_buf_4 4 sg13g2_buf_8 2 sg13g2_dlygate4sd3_1 5
+    round 1   setup slow  -0.026  hold slow   0.136  setup fast   3.198  hold fast   0.040
+    round 2   setup slow   0.018  hold slow   0.136  setup fast   3.198  hold fast   0.053
+    round 3   setup slow   0.168  hold slow   0.136  setup fast   3.198  hold fast   0.052
+    Macro outputs given a buffer: 4
+
+Both repairs on the routed result's extraction were needed: the first routed round missed setup by 0.026 ns and the second kept only 0.018 ns, under the script's 0.05 ns, and the third round was clean. Which paths they were was not read. ``make clock_compare`` finds the clock tree identical to the base's (1,561 clock cells, 1,260 clock nets, ``runs/clock_compare.txt``), and ``make revb_signoff RECORD=--record`` gives SIGNOFF PASS with 29 checks passing: setup +0.168 ns, hold +0.052 ns, clock pin slew 87 ps, and 104 changed cells by sign-off's count against the script's 158; the two counts were not reconciled cell by cell. Scan shift, the four-state check and the views pass on the Revision B netlist.
+
+The sections below are the record of the ECO on the eighteenth run (release 1.0).
+
 Revision B is made by ``make revb`` (``eco/revb.tcl``) on the eighteenth run's final database (scripts of commit ``68e7cec``; the ECO script of ``4ad717f``), with Revision B's SDC (``constraints/kediri_dce_revb.sdc``: 4.2 ns on the ``host_`` and ``fmt_`` ports in func, 10 ns on every port in shift). The ECOs on the twelfth and seventeenth runs (commits ``c90f78a`` and ``52f813a``) are in the history of this file; the one on the seventeenth run is summed up at the end.
 
 The script moves the 79 ``fmt_`` pins 144.06 um south, the least whole number of Metal3 tracks that puts the top pin 10 um below mid-height, so that their order and spacing are the base's; the buffer or hold cell on each egress port follows its pin. It then repairs slew, capacitance, fanout, setup and hold with every clock cell and clock net held, on the base's extraction scaled as sign-off scales it (times 1.12 at the slow corner, 0.88 at the fast one) and with the flow's wire estimates (``flow/estimates.tcl``) on the nets whose pins moved. Only new, resized and moved cells are legalized, every other cell locked. The nets of changed cells lose their wires and are routed again, and antennas are repaired.

@@ -207,6 +207,66 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0 router, no DRC marker
      - 456,920
      - 23,242 (and 109,936 fill)
+   * - Designed tree, trial 2 (:doc:`clock_designed`)
+     - ``deac93d`` scripts in the making, on the eighteenth run's placement
+     - clock tree, global route
+     - +0.102
+     - not recorded
+     - -0.037
+     - 0, 31 nets detoured (10 clock)
+     - not routed
+     - 447,442
+     - 22,847
+   * - Designed tree, trial 4 (:doc:`clock_designed`)
+     - as above
+     - clock tree, global route
+     - -0.284 (one endpoint)
+     - not recorded
+     - -0.010
+     - 0, 27 nets detoured (7 clock)
+     - not routed
+     - 444,611
+     - 22,632
+   * - Designed tree, trial 5 (:doc:`clock_designed`)
+     - as above
+     - clock tree, global route
+     - +0.110
+     - not recorded
+     - -0.028
+     - 0, 31 nets detoured (7 clock)
+     - not routed
+     - 444,508
+     - 22,648
+   * - Designed tree, trial 6 (:doc:`clock_designed`), the scripts of ``deac93d``
+     - ``deac93d``
+     - clock tree, global route
+     - +0.024
+     - not recorded
+     - -0.007
+     - 0, 27 nets detoured (6 clock)
+     - not routed
+     - 443,730
+     - 22,574
+   * - Designed tree, trial 8 (:doc:`clock_designed`)
+     - as above
+     - clock tree, global route
+     - +0.113
+     - not recorded
+     - -0.013
+     - 0, 31 nets detoured (6 clock)
+     - not routed
+     - 444,105
+     - 22,603
+   * - Nineteenth (:doc:`clock_designed`), the base of release 1.1: designed tree, last repair with the SRAM step
+     - ``100fd93`` (stages to routing of ``deac93d``)
+     - GDS, full sign-off from a clean clone
+     - +0.102 (sign-off)
+     - 0 (sign-off)
+     - +0.051 (sign-off, fast)
+     - 0, 27 nets detoured (6 clock)
+     - 0 router, no DRC marker
+     - 447,968
+     - 22,892 (and 110,594 fill)
 
    * - Revision B ECO on the twelfth run (:doc:`revb_eco`)
      - ``c90f78a``
@@ -238,5 +298,15 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0 router, no DRC marker
      - 457,414
      - 136 changed
+   * - Revision B ECO on the nineteenth run (:doc:`revb_eco`)
+     - ``100fd93``
+     - ECO, GDS, full sign-off from a clean clone
+     - +0.168 (sign-off)
+     - 0 (sign-off)
+     - +0.052 (sign-off, fast)
+     - not run
+     - 0 router, no DRC marker
+     - 448,551
+     - 158 changed
 
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.

@@ -2,35 +2,35 @@ name,figure,value
 kediri_dce,bench_cycles,29890
 kediri_dce,bench_flush_latency_max_cycles,22
 kediri_dce,bench_input_bytes_per_kcycle,999
-kediri_dce,cell_area_um2,456920
+kediri_dce,cell_area_um2,447968
 kediri_dce,core_area_um2,3.1244e+06
 kediri_dce,die_area_um2,3.26503e+06
 kediri_dce,die_aspect,2.00019
 kediri_dce,excepted_endpoints,38
 kediri_dce,exceptions,6
-kediri_dce,hold_slack_ns,0.021632
+kediri_dce,hold_slack_ns,0.050859
 kediri_dce,max_delays_ns,8
 kediri_dce,period_ns,8.333
-kediri_dce,power_mw,54.7693
-kediri_dce,setup_slack_ns,0.154646
+kediri_dce,power_mw,51.8448
+kediri_dce,setup_slack_ns,0.102073
 kediri_dce,synth_cells,14505
 kediri_dce,timed_endpoints,17719
-kediri_dce,wire_length_um,2.30071e+06
+kediri_dce,wire_length_um,2.2361e+06
 kediri_dce-revb,bench_cycles,29890
 kediri_dce-revb,bench_flush_latency_max_cycles,22
 kediri_dce-revb,bench_input_bytes_per_kcycle,999
-kediri_dce-revb,cell_area_um2,457414
+kediri_dce-revb,cell_area_um2,448551
 kediri_dce-revb,core_area_um2,3.1244e+06
 kediri_dce-revb,die_area_um2,3.26503e+06
 kediri_dce-revb,die_aspect,2.00019
-kediri_dce-revb,eco_changed_cells,105
+kediri_dce-revb,eco_changed_cells,104
 kediri_dce-revb,excepted_endpoints,38
 kediri_dce-revb,exceptions,6
-kediri_dce-revb,hold_slack_ns,0.031126
+kediri_dce-revb,hold_slack_ns,0.052284
 kediri_dce-revb,max_delays_ns,8
 kediri_dce-revb,period_ns,8.333
-kediri_dce-revb,power_mw,54.7659
-kediri_dce-revb,setup_slack_ns,0.253996
+kediri_dce-revb,power_mw,51.8443
+kediri_dce-revb,setup_slack_ns,0.167811
 kediri_dce-revb,synth_cells,14505
 kediri_dce-revb,timed_endpoints,17719
-kediri_dce-revb,wire_length_um,2.30769e+06
+kediri_dce-revb,wire_length_um,2.24339e+06
