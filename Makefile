@@ -24,7 +24,7 @@ export VERILOG_FILES
 FLOW_FILES = flow/config.mk flow/estimates.tcl constraints/kediri_dce.sdc
 SYNTH_INPUTS = $(VERILOG_FILES) flow/synth.tcl $(FLOW_FILES)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/tapcell.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(FLOW_FILES)
-PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
+PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/spares.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_lib.tcl flow/clock_trunk.tcl flow/clock_trim.tcl $(FLOW_FILES)
 GRT_INPUTS = flow/post_global_route.tcl $(FLOW_FILES)
 ROUTE_INPUTS = flow/pre_route.tcl flow/route_extract.tcl flow/route_repair.tcl scripts/scale_spef.py $(FLOW_FILES)

@@ -84,6 +84,17 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export SCAN_CHAINS = 8
+
+# SPARE CELLS
+# One cluster for each square of about KD_SPARE_PITCH um that holds at least
+# KD_SPARE_MIN_CELLS logic cells after global placement. A pair A/B gives A
+# to even clusters and B to odd ones. The mix is derived in the
+# specification's spare cell section.
+export KD_SPARE_PITCH = 250
+export KD_SPARE_MIN_CELLS = 150
+export KD_SPARE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+                        sg13g2_and2_1/sg13g2_or2_1 sg13g2_a21oi_1/sg13g2_o21ai_1 sg13g2_mux2_1 \
+                        sg13g2_xor2_1/sg13g2_xnor2_1 sg13g2_buf_2 sg13g2_sdfrbpq_1 sg13g2_antennanp
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
@@ -109,6 +120,9 @@ export KD_MACRO_CROSSING = 400
 export KD_HEAD_BUFFER = sg13g2_buf_1
 export KD_SRAM_HEAD_BUFFER = sg13g2_buf_1
 export KD_SRAM_TUNE_CELLS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1
+# The trunk nets from the pin to the taps route at twice the width and
+# spacing of Metal2 to Metal5 when KD_TRUNK_NDR is 1.
+export KD_TRUNK_NDR ?= 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \

@@ -154,6 +154,17 @@ if {$::env(KD_CLOCK_TREE) eq "builder"} {
   source $::env(DESIGN_DIR)/clock_trim.tcl
 }
 
+# TRUNK RULE
+# The trunk carries every flop's clock over up to 2 mm, so its wires get
+# twice the width and spacing, for lower resistance and coupling.
+if {$::env(KD_CLOCK_TREE) eq "designed" && $::env(KD_TRUNK_NDR)} {
+  create_ndr -name kd_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+  foreach net $::kd_trunk_nets {
+    assign_ndr -ndr kd_trunk -net [$net getName]
+  }
+  puts "Trunk rule: [llength $::kd_trunk_nets] nets at twice the width and spacing"
+}
+
 # TIMING REPAIR
 global_connect
 estimate_parasitics -placement

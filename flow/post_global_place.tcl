@@ -124,6 +124,11 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# SPARE CELLS
+# After the reset ties, so that they keep their own, and before the chains,
+# so that the spare flops are stitched.
+source $::env(DESIGN_DIR)/spares.tcl
+
 # SCAN CHAINS
 source $::env(DESIGN_DIR)/scan_chains.tcl
 
