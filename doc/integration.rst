@@ -102,7 +102,7 @@ The host DMA engine and the formatter firmware must follow the rules of :doc:`in
 Servo controller
 ----------------
 
-The servo controller samples ``servo_speed_step`` and ``servo_status`` on ``clk_servo``, with a 9 ns output delay budget. The step changes by one step at a time, except after a core reset, when it goes straight to 0 with ``servo_status[0]`` low. This holds only while the host keeps ``STEP_DWELL`` at 16 or more, which the block doesn't enforce. With a smaller value the step on the port may skip values or lag behind. The status bits are levels, and a level shorter than one ``clk_servo`` cycle may not show.
+The servo controller samples ``servo_speed_step`` and ``servo_status`` on ``clk_servo``, with a 9 ns output delay budget. The step changes by one step at a time, except after a core reset, when it goes straight to 0 with ``servo_status[0]`` low. From A1 on, the block enforces this by a floor of 16 cycles on the dwell, and two changes are at least 113 ns apart. On A0 it holds only while the host keeps ``STEP_DWELL`` at 16 or more. With a smaller value the step on the port may skip values or lag behind. The status bits are levels, and a level shorter than one ``clk_servo`` cycle may not show.
 
 Test
 ----

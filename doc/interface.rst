@@ -356,7 +356,7 @@ Registers are 16 bits wide and are reached by configuration commands. Unlisted a
      - ``STEP_DWELL``
      - RW
      - 0x0100
-     - [15:0] Minimum ``clk_core`` cycles between step changes. The host keeps it at 16 or more.
+     - [15:0] Minimum ``clk_core`` cycles between step changes, read back as written. From A1 on, a value below 16 acts as 16. On A0 the host keeps it at 16 or more.
    * - 0x08
      - ``STATUS``
      - RO
@@ -400,11 +400,13 @@ The fill level F is the number of data words written into staging, bypassed word
    T(x) = 0                                            if x < STEP_BASE
    T(x) = min(7, 1 + ((x - STEP_BASE) >> STEP_SHIFT))  otherwise
 
-The step S is 0 after a core reset. S becomes S+1 when ``T(F) > S`` and S-1 when ``T(F + STEP_HYST) < S``, and two changes are at least ``STEP_DWELL`` cycles apart. A change of F reaches S within 4 ``clk_core`` cycles when the dwell is over.
+The step S is 0 after a core reset. S becomes S+1 when ``T(F) > S`` and S-1 when ``T(F + STEP_HYST) < S``, and two changes are at least D ``clk_core`` cycles apart. From A1 on, D is max(``STEP_DWELL``, 16), so that a ``STEP_DWELL`` of 0 to 15 acts as 16. On A0, D is ``STEP_DWELL`` as written, and 0 or 1 lets S change in every cycle. A change of F reaches S within 4 ``clk_core`` cycles when the dwell is over.
 
-The step crosses to ``clk_servo`` in Gray code. The servo side takes a value only when it has sampled it in two consecutive ``clk_servo`` cycles, and ``servo_speed_step`` shows a new S at the fourth ``clk_servo`` edge counted from the first one that samples it, within 6 ``clk_servo`` cycles of the change. While ``STEP_DWELL`` is 16 or more it changes by one step at a time, except that a core reset takes it to 0 directly.
+The step crosses to ``clk_servo`` in Gray code. The servo side takes a value only when it has sampled it in two consecutive ``clk_servo`` cycles, and ``servo_speed_step`` shows a new S at the fourth ``clk_servo`` edge counted from the first one that samples it, within 6 ``clk_servo`` cycles of the change. A step held for 16 ``clk_core`` cycles (133 ns) is sampled at least six times by ``clk_servo``, so the servo side sees every step twice in a row and shows each one.
 
-The host must keep ``STEP_DWELL`` at 16 or more, and the block doesn't enforce it. A step held for 16 ``clk_core`` cycles (133 ns) is sampled at least six times by ``clk_servo``, so the servo side sees every step twice in a row and shows each one. With a smaller ``STEP_DWELL`` the step may change faster than the crossing samples it. The servo side still shows only a value that it has seen twice in a row, but ``servo_speed_step`` may then skip steps or lag behind S.
+From A1 on, ``servo_speed_step`` therefore changes by one step at a time, except that a core reset takes it to 0 directly, and two of its changes are at least D ``clk_core`` cycles less one ``clk_servo`` period apart (D x 8.333 ns - 20 ns, 113 ns for D = 16). The period is taken off because the sampling edge that shows a change can fall up to one ``clk_servo`` period later for one change than for the next.
+
+On A0 the same holds only while the host keeps ``STEP_DWELL`` at 16 or more, since the block doesn't enforce it there. With a smaller value the step may change faster than the crossing samples it. The servo side still shows only a value that it has seen twice in a row, but ``servo_speed_step`` may then skip steps or lag behind S.
 
 .. list-table:: ``servo_status``
    :header-rows: 1
