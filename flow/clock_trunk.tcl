@@ -52,6 +52,7 @@ proc pin_centre {iterm} {
 set heads {}
 set built_nets {}
 set ungated {}
+set spare_flops {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm getIoType] ne "INPUT"} {
     continue
@@ -60,6 +61,8 @@ foreach iterm [$clock_net getITerms] {
   if {[string match *lgcp* [[$inst getMaster] getName]]} {
     lappend heads [list [$inst findITerm CLK] {*}[pin_centre $iterm] gate]
     lappend built_nets [[$inst findITerm GCLK] getNet]
+  } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && [string match spare_* [$inst getName]]} {
+    lappend spare_flops [list $iterm {*}[pin_centre $iterm]]
   } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
     lappend ungated [list $iterm {*}[pin_centre $iterm]]
   } else {
@@ -82,6 +85,25 @@ while {1} {
   }
   incr count
 }
+
+# A spare flop joins the nearest cluster of the design's flops. On its own
+# it would be a head of one flop, which the builder leaves without levels,
+# and a head more on its tap delays the others.
+foreach spare $spare_flops {
+  lassign [lrange $spare 1 2] x y
+  set best 0
+  set best_distance ""
+  for {set group 0} {$group < [llength $groups]} {incr group} {
+    lassign [centre_of [lindex $groups $group]] cx cy
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $group
+      set best_distance $distance
+    }
+  }
+  lset groups $best [concat [lindex $groups $best] [list $spare]]
+}
+
 set index 0
 foreach group $groups {
   lassign [centre_of $group] x y

@@ -46,7 +46,8 @@ foreach inst [$block getInsts] {
 
 # MIX
 # The same mix in every cluster, except that a pair written A/B gives A to
-# even clusters and B to odd ones, so that both kinds stand within a pitch.
+# the squares whose column and row add up to an even number and B to the
+# others, so that both kinds stand within a pitch.
 set mix $::env(KD_SPARE_CELLS)
 set tie_fanout 8
 set tie_low [$db findMaster sg13g2_tielo]
@@ -57,9 +58,12 @@ set clusters 0
 set untouched {}
 set counts [dict create]
 set ties 0
-foreach key [lsort -dictionary [dict keys $squares]] {
+set kept {}
+set order [lmap key [dict keys $squares] {list $key [llength [dict get $squares $key]]}]
+foreach entry [lsort -integer -decreasing -index 1 $order] {
+  lassign $entry key count
   set points [dict get $squares $key]
-  if {[llength $points] < $::env(KD_SPARE_MIN_CELLS)} {
+  if {$count < $::env(KD_SPARE_MIN_CELLS)} {
     continue
   }
   lassign $key column row
@@ -85,13 +89,27 @@ foreach key [lsort -dictionary [dict keys $squares]] {
     lassign [lrange $best 1 2] x y
   }
 
+  # Logic that fills the edges of two squares would get two clusters side
+  # by side, so a cluster closer than 0.6 pitches to a fuller square's is
+  # left out.
+  set near 0
+  foreach point $kept {
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) < 0.6 * $pitch} {
+      set near 1
+    }
+  }
+  if {$near} {
+    continue
+  }
+  lappend kept [list $x $y]
+
   set name [format "spare_c%dr%d" $column $row]
   set tied_low {}
   set tied_high {}
   set index 0
   foreach entry $mix {
     set kinds [split $entry /]
-    set kind [lindex $kinds [expr {$clusters % [llength $kinds]}]]
+    set kind [lindex $kinds [expr {($column + $row) % [llength $kinds]}]]
     set master [$db findMaster $kind]
     if {$master eq "NULL"} {
       utl::error FLW 920 "spare cell $kind is not in the library"
