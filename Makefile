@@ -34,6 +34,19 @@ FINAL_INPUTS = $(FLOW_FILES)
 # A stage runs again only when the content of its inputs, the stamp of the
 # stage before it or the tools change. Dates play no part.
 TOOLS := $(shell (openroad -version; yosys -V) 2>/dev/null | sha256sum | cut -c1-16)
+# The same for a stage that runs a command of its own: name, stamps before
+# it, inputs, result file and command.
+define stamped
+	@mkdir -p $(STAMPS)
+	@for file in $(3); do [ -f $$file ] || { echo "$(1): $$file is missing"; exit 1; }; done
+	@key=$$(cat $(2) $(3) | sha256sum | cut -c1-32)-$(TOOLS); \
+	if [ -f $(4) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$key" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(STAMPS)/$(1) && $(5) && echo "$$key" > $(STAMPS)/$(1); \
+	fi
+endef
+
 define stage
 	@mkdir -p $(STAMPS)
 	@for file in $(3); do [ -f $$file ] || { echo "$(1): $$file is missing"; exit 1; }; done
@@ -252,24 +265,41 @@ test_check_layout: final
 	fi
 
 # SIGN-OFF
-# Builds every view to GDS, then runs the sign-off command in both modes and
-# the own checks on the final layout. RECORD=--record renews runs/signoff.csv.
+# Builds A0, A1 and Revision B to GDS, each once, then runs the sign-off
+# command on each, side by side, and the own checks on each final layout
+# meanwhile. RECORD=--record renews runs/signoff.csv.
 SIGNOFF_FULL ?= $(CURDIR)/build/signoff-full
+A1_ODB_BUILT = $(A1)/results/6_final.odb
+REVB_ODB_BUILT = $(REVB)/results/6_final.odb
 
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
-REVB_ODB_BUILT = $(CURDIR)/build/revb/results/6_final.odb
 SIGNOFF_CHECKS = check_layout test_check_layout clock_report test_clock_report scan_shift test_scan_shift \
-	fsm test_fsm xcheck test_xcheck xcheck_netlist test_xcheck_netlist views test_views
-REVB_CHECKS = "revb_signoff" "clock_compare REVB_ODB=$(REVB_ODB_BUILT)" "test_clock_compare" \
-	"scan_shift SCAN_ODB=$(REVB_ODB_BUILT)" "xcheck_netlist NETLIST=$(CURDIR)/build/revb/results/6_final.v" \
-	"views VIEW_RESULTS=$(CURDIR)/build/revb/results VIEW_SDC=$(CURDIR)/constraints/kediri_dce_revb.sdc VIEW_OUT=$(CURDIR)/build/views/revb"
+	fsm test_fsm xcheck test_xcheck xcheck_netlist test_xcheck_netlist views test_views \
+	check_spares test_check_spares cell_kinds
+A1_CHECKS = "a1_changes" "clock_report CLOCK_ODB=$(A1_ODB_BUILT)" "clock_compare REVB_ODB=$(A1_ODB_BUILT) CLOCK_COMPARE_REPORT=$(A1)/clock_compare.txt" \
+	"check_spares SPARES_ODB=$(A1_ODB_BUILT)" "scan_shift SCAN_ODB=$(A1_ODB_BUILT)" "xcheck_netlist NETLIST=$(A1)/results/6_final.v" \
+	"views VIEW_RESULTS=$(A1)/results VIEW_OUT=$(CURDIR)/build/views/a1" "dwell_floor_bench"
+REVB_CHECKS = "clock_compare REVB_ODB=$(REVB_ODB_BUILT)" "test_clock_compare" \
+	"scan_shift SCAN_ODB=$(REVB_ODB_BUILT)" "xcheck_netlist NETLIST=$(REVB)/results/6_final.v" \
+	"views VIEW_RESULTS=$(REVB)/results VIEW_SDC=$(CURDIR)/constraints/kediri_dce_revb.sdc VIEW_OUT=$(CURDIR)/build/views/revb"
+SIGNOFF_RUNS = "signoff/kediri_dce.toml --out $(SIGNOFF_FULL)" \
+	"signoff/kediri_dce_a1.toml -D base=$(BASE_A0) --out $(CURDIR)/build/signoff-a1" \
+	"signoff/kediri_dce_revb.toml -D base=$(BASE) --out $(CURDIR)/build/signoff-revb"
 
-signoff: final
-	@failed=""; \
-	signoff run signoff/kediri_dce.toml --out $(SIGNOFF_FULL) $(RECORD) || failed="$$failed signoff"; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	for check in $(REVB_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; done; \
+signoff: final a1_final revb_final
+	@failed=""; pids=""; \
+	for run in $(SIGNOFF_RUNS); do \
+		name=$$(basename $${run%% *} .toml); \
+		signoff run $$run $(RECORD) > build/$$name.signoff.log 2>&1 & pids="$$pids $$!:$$name"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS) $(A1_CHECKS) $(REVB_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	for entry in $$pids; do \
+		wait $${entry%%:*} || failed="$$failed $${entry##*:}"; \
+		tail -3 build/$${entry##*:}.signoff.log; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # FEED POINTS
@@ -414,10 +444,71 @@ test_views:
 		fi; \
 	done
 
+# REVISION A1
+# The dwell floor in metal only, on the base's final database. A1's RTL,
+# bench and model are the base's with the patches of eco/a1 applied to a
+# copy in build/a1/source, which A1's design description names.
+A1 = $(CURDIR)/build/a1
+A1_SOURCE = $(A1)/source
+A1_PATCHES = eco/a1/rtl.patch eco/a1/bench.patch
+A1_SDC = $(CURDIR)/constraints/kediri_dce.sdc
+A1_VERILOG = $(addprefix $(A1_SOURCE)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+SOURCE_FILES = design.json $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+A1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(A1) \
+	RESULTS_DIR=$(A1)/results \
+	LOG_DIR=$(A1)/logs \
+	REPORTS_DIR=$(A1)/reports \
+	OBJECTS_DIR=$(A1)/objects
+A1_SYNTH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(A1)/synth \
+	RESULTS_DIR=$(A1)/synth/results \
+	LOG_DIR=$(A1)/synth/logs \
+	REPORTS_DIR=$(A1)/synth/reports \
+	OBJECTS_DIR=$(A1)/synth/objects \
+	VERILOG_FILES="$(A1_VERILOG)"
+A1_ECO_INPUTS = eco/a1/dwell_floor.tcl flow/eco_lib.tcl flow/extract.tcl flow/fastroute.tcl scripts/scale_spef.py $(A1_SDC) $(FLOW_FILES)
+
+.PHONY: a1 a1_source a1_synth a1_eco a1_final a1_signoff
+
+a1: a1_final
+
+a1_source:
+	$(call stamped,a1_source,,$(SOURCE_FILES) $(A1_PATCHES) eco/a1/design.py,$(A1_SOURCE)/design.json, \
+		rm -rf $(A1_SOURCE) && mkdir -p $(A1_SOURCE) && cp -r rtl tb model $(A1_SOURCE)/ \
+		&& for patch in $(A1_PATCHES); do patch -d $(A1_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done \
+		&& python3 eco/a1/design.py design.json build/a1/source > $(A1_SOURCE)/design.json)
+
+a1_synth: a1_source
+	$(call stamped,a1_synth,$(STAMPS)/a1_source,flow/synth.tcl $(FLOW_FILES),$(A1)/synth/results/1_2_yosys.v, \
+		$(A1_SYNTH_ORFS) do-yosys)
+
+# BASE_A0 names the database that A1 is made on, by default this checkout's
+# own, which it builds first.
+BASE_A0 ?= $(RESULTS)
+A1_BASE_BUILD = $(if $(filter $(abspath $(RESULTS)),$(abspath $(BASE_A0))),final)
+
+a1_eco: $(A1_BASE_BUILD) a1_synth
+	@for file in 6_final.odb 6_final.spef; do [ -f $(BASE_A0)/$$file ] || { echo "a1: $(BASE_A0)/$$file is missing"; exit 1; }; done
+	$(call stamped,a1_eco,$(if $(A1_BASE_BUILD),$(STAMPS)/final) $(STAMPS)/a1_synth,$(A1_ECO_INPUTS),$(A1)/results/5_route.odb, \
+		rm -rf $(A1)/results $(A1)/logs $(A1)/reports && mkdir -p $(A1)/results \
+		&& $(A1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/a1/dwell_floor.tcl RUN_LOG_NAME_STEM=a1 \
+			A1_BASE=$(abspath $(BASE_A0)) A1_SDC_FILE=$(A1_SDC) A1_REPORT=$(A1)/a1_changes.txt)
+
+a1_final: a1_eco
+	$(call stamped,a1_final,$(STAMPS)/a1_eco,$(FINAL_INPUTS),$(A1)/results/6_final.gds,$(A1_ORFS) do-finish do-gds)
+
+a1_signoff: a1_final
+	signoff run signoff/kediri_dce_a1.toml -D base=$(BASE_A0) --out $(CURDIR)/build/signoff-a1 $(RECORD)
+
 # REVISION B
-# The ECO runs on the base's final database in BASE, by default this
-# checkout's own, which it builds first. Its results go to build/revb.
-BASE ?= $(RESULTS)
+# The ECO runs on A1's final database in BASE, by default this checkout's
+# own, which it builds first. Its results go to build/revb.
+BASE ?= $(A1)/results
 REVB = $(CURDIR)/build/revb
 REVB_SDC = $(CURDIR)/constraints/kediri_dce_revb.sdc
 REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -428,7 +519,8 @@ REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	LOG_DIR=$(REVB)/logs \
 	REPORTS_DIR=$(REVB)/reports \
 	OBJECTS_DIR=$(REVB)/objects
-REVB_BASE_BUILD = $(if $(filter $(abspath $(RESULTS)),$(abspath $(BASE))),final)
+REVB_BASE_BUILD = $(if $(filter $(abspath $(A1)/results),$(abspath $(BASE))),a1_final)
+REVB_INPUTS = eco/revb.tcl flow/eco_lib.tcl flow/extract.tcl flow/fastroute.tcl scripts/scale_spef.py $(REVB_SDC) $(FLOW_FILES)
 
 .PHONY: revb revb_eco revb_final revb_timing revb_signoff
 
@@ -437,12 +529,12 @@ revb: revb_final
 
 revb_eco: $(REVB_BASE_BUILD)
 	@for file in 6_final.odb 6_final.spef; do [ -f $(BASE)/$$file ] || { echo "revb: $(BASE)/$$file is missing"; exit 1; }; done
-	rm -rf $(REVB)
-	$(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl RUN_LOG_NAME_STEM=revb \
-		REVB_BASE=$(abspath $(BASE)) REVB_SDC_FILE=$(REVB_SDC) REVB_REPORT=$(REVB)/revb_cells.txt
+	$(call stamped,revb_eco,$(if $(REVB_BASE_BUILD),$(STAMPS)/a1_final),$(REVB_INPUTS),$(REVB)/results/5_route.odb, \
+		rm -rf $(REVB) && $(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl RUN_LOG_NAME_STEM=revb \
+			REVB_BASE=$(abspath $(BASE)) REVB_SDC_FILE=$(REVB_SDC) REVB_REPORT=$(REVB)/revb_cells.txt)
 
 revb_final: revb_eco
-	$(REVB_ORFS) do-finish do-gds
+	$(call stamped,revb_final,$(STAMPS)/revb_eco,$(FINAL_INPUTS),$(REVB)/results/6_final.gds,$(REVB_ORFS) do-finish do-gds)
 
 # Worst slack of the base and of the ECO, both with Revision B's constraints
 # and each with its own extracted parasitics.
@@ -454,7 +546,7 @@ revb_timing:
 		grep "^slack " $(REVB)/logs/revb_timing.log >> $(REVB)/revb_timing.txt || exit 1; \
 	done; cat $(REVB)/revb_timing.txt
 
-revb_signoff: revb
+revb_signoff: revb_final
 	signoff run signoff/kediri_dce_revb.toml -D base=$(BASE) --out $(CURDIR)/build/signoff-revb $(RECORD)
 
 # FOUR-STATE NETLIST CHECK

@@ -400,7 +400,7 @@ The fill level F is the number of data words written into staging, bypassed word
    T(x) = 0                                            if x < STEP_BASE
    T(x) = min(7, 1 + ((x - STEP_BASE) >> STEP_SHIFT))  otherwise
 
-The step S is 0 after a core reset. S becomes S+1 when ``T(F) > S`` and S-1 when ``T(F + STEP_HYST) < S``, and two changes are at least D ``clk_core`` cycles apart. From A1 on, D is max(``STEP_DWELL``, 16), so that a ``STEP_DWELL`` of 0 to 15 acts as 16. On A0, D is ``STEP_DWELL`` as written, and 0 or 1 lets S change in every cycle. A change of F reaches S within 4 ``clk_core`` cycles when the dwell is over.
+The step S is 0 after a core reset. S becomes S+1 when ``T(F) > S`` and S-1 when ``T(F + STEP_HYST) < S``, and two changes are at least D ``clk_core`` cycles apart. From A1 on, D is max(``STEP_DWELL``, 16), so that a ``STEP_DWELL`` of 0 to 15 acts as 16. On A0, D is ``STEP_DWELL`` as written, and 0 or 1 lets S change in every cycle. A core reset ends a running dwell, so the first change after it is not held back. A change of F reaches S within 4 ``clk_core`` cycles when the dwell is over.
 
 The step crosses to ``clk_servo`` in Gray code. The servo side takes a value only when it has sampled it in two consecutive ``clk_servo`` cycles, and ``servo_speed_step`` shows a new S at the fourth ``clk_servo`` edge counted from the first one that samples it, within 6 ``clk_servo`` cycles of the change. A step held for 16 ``clk_core`` cycles (133 ns) is sampled at least six times by ``clk_servo``, so the servo side sees every step twice in a row and shows each one.
 

@@ -85,6 +85,7 @@ while {1} {
   }
   incr count
 }
+set groups [merge_single_sinks [split_across_macros $groups]]
 
 # A spare flop joins the nearest cluster of the design's flops. On its own
 # it would be a head of one flop, which the builder leaves without levels,
@@ -96,6 +97,9 @@ foreach spare $spare_flops {
   for {set group 0} {$group < [llength $groups]} {incr group} {
     lassign [centre_of [lindex $groups $group]] cx cy
     set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {[crosses_macro $x $y $cx $cy]} {
+      set distance [expr {$distance + $::kd_crossing_penalty}]
+    }
     if {$best_distance eq "" || $distance < $best_distance} {
       set best $group
       set best_distance $distance

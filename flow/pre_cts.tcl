@@ -85,6 +85,67 @@ proc group_sinks {points count} {
   }]
 }
 
+# A group on both sides of a macro gets its middle on the macro, and the
+# builder's buffers then stand on one side and drive the other across it.
+# Such a group is split into the sinks on the side of its most central sink
+# and the rest, until no group crosses a macro.
+proc split_across_macros {groups} {
+  set result {}
+  while {[llength $groups] > 0} {
+    set group [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+    set centre [lindex [lsort -integer -index 0 [lmap point $group {
+      list [expr {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)}] {*}[lrange $point 1 2]
+    }]] 0]
+    lassign [lrange $centre 1 2] mx my
+    set near {}
+    set far {}
+    foreach point $group {
+      if {[crosses_macro [lindex $point 1] [lindex $point 2] $mx $my]} {
+        lappend far $point
+      } else {
+        lappend near $point
+      }
+    }
+    lappend result $near
+    if {[llength $far] > 0} {
+      lappend groups $far
+    }
+  }
+  return $result
+}
+
+# The builder leaves a net of one sink without levels, two stages short of
+# the rest, so a group of one joins the nearest other group, whatever its
+# span.
+proc merge_single_sinks {groups} {
+  while {[llength $groups] > 1} {
+    set index [lsearch -exact [lmap group $groups {llength $group}] 1]
+    if {$index < 0} {
+      break
+    }
+    set single [lindex $groups $index 0]
+    lassign [lrange $single 1 2] x y
+    set groups [lreplace $groups $index $index]
+    set best 0
+    set best_distance ""
+    for {set other 0} {$other < [llength $groups]} {incr other} {
+      set points [lindex $groups $other]
+      set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / [llength $points]}]
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    lset groups $best [concat [lindex $groups $best] [list $single]]
+  }
+  return $groups
+}
+
 set gates 0
 set copies 0
 foreach gate [$block getInsts] {
@@ -113,6 +174,7 @@ foreach gate [$block getInsts] {
     }
     incr count
   }
+  set groups [merge_single_sinks [split_across_macros $groups]]
   incr gates
   set index 0
   foreach group $groups {
