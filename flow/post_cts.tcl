@@ -97,12 +97,18 @@ foreach entry [lsort -integer -index 0 $tree_buffers] {
   set inst [lindex $entry 1]
   set xs {}
   set ys {}
+  set dummies {}
   foreach sink [[[driver_of_inst $inst] getNet] getITerms] {
-    if {[$sink getIoType] eq "INPUT"} {
-      lassign [[$sink getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+    if {[$sink getIoType] ne "INPUT"} {
+      continue
     }
+    if {[string match clkload* [[$sink getInst] getName]]} {
+      lappend dummies [$sink getInst]
+      continue
+    }
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
   if {[llength $xs] == 0} {
     continue
@@ -111,6 +117,12 @@ foreach entry [lsort -integer -index 0 $tree_buffers] {
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   $inst setLocation $x $y
   incr moved
+
+  # The builder's dummy loads, which only balance a branch, may stand across
+  # a macro and drew the buffer onto it. They follow the buffer instead.
+  foreach dummy $dummies {
+    $dummy setLocation $x $y
+  }
 }
 detailed_placement
 puts "Tree buffers: $moved moved to the middle of their loads"
