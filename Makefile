@@ -473,7 +473,7 @@ A1_SYNTH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(A1_VERILOG)"
 A1_ECO_INPUTS = eco/a1/dwell_floor.tcl flow/eco_lib.tcl flow/extract.tcl flow/fastroute.tcl scripts/scale_spef.py $(A1_SDC) $(FLOW_FILES)
 
-.PHONY: a1 a1_source a1_synth a1_eco a1_final a1_signoff
+.PHONY: a1 a1_source a1_synth a1_changes a1_eco a1_final a1_signoff
 
 a1: a1_final
 
@@ -501,6 +501,18 @@ a1_eco: $(A1_BASE_BUILD) a1_synth
 
 a1_final: a1_eco
 	$(call stamped,a1_final,$(STAMPS)/a1_eco,$(FINAL_INPUTS),$(A1)/results/6_final.gds,$(A1_ORFS) do-finish do-gds)
+
+# Registers and named nets of the base's synthesis that A1's synthesis
+# does not match, from a pairwise proof of the two netlists by name.
+a1_changes: a1_synth synth
+	@mkdir -p $(A1)/changes
+	CHANGED_BEFORE=$(RESULTS)/1_2_yosys.v CHANGED_AFTER=$(A1)/synth/results/1_2_yosys.v CHANGED_TOP=kediri_dce \
+		CHANGED_MACROS="$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")" \
+		CHANGED_WORK=$(A1)/changes CHANGED_REPORT=$(A1)/changes/status.txt \
+		yosys -c scripts/changed_registers.tcl > $(A1)/changes/yosys.log 2>&1
+	@grep -q "^  Of those cells" $(A1)/changes/status.txt || { echo "a1_changes: the comparison did not finish"; exit 1; }
+	@grep "Of those cells" $(A1)/changes/status.txt
+	@sed -n 's/.*Unproven \$$equiv [^ ]* \\\(.*\)_gold .*/\1/p' $(A1)/changes/status.txt | tee $(A1)/changes/registers.txt
 
 a1_signoff: a1_final
 	signoff run signoff/kediri_dce_a1.toml -D base=$(BASE_A0) --out $(CURDIR)/build/signoff-a1 $(RECORD)

@@ -155,11 +155,12 @@ proc sram_partners {inst port_name} {
 
 # SRAM HEADS
 # The second buffer of each SRAM head takes the size, or the delay cell,
-# that puts the macro's clock nearest 0.25 ns ahead of the middle of its
+# that puts the macro's clock nearest 0.15 ns ahead of the middle of its
 # partner flops at the slow corner, with at least 0.05 ns of lead at both
-# corners and at most 0.45 ns where one can. The middle of the window leaves
-# room for the global and detailed routes, which move the partner flops by
-# up to 0.12 ns.
+# corners and at most 0.45 ns where one can. The global route then moves
+# the latest partner flops up to 0.19 ns later against the macro's clock
+# (the spare cell trial of the twentieth run), so the aim stays below the
+# middle of the window.
 proc lead_window {clock_pins partners corner} {
   set times [lmap pin $partners {arrival $pin $corner}]
   set leads {}
@@ -192,7 +193,7 @@ proc tune_sram_heads {} {
       lassign [lead_window $clock_pins $partners slow] slow_low slow_high
       lassign [lead_window $clock_pins $partners fast] fast_low fast_high
       set miss [expr {max(0.0, 0.05 - $slow_low) + max(0.0, 0.05 - $fast_low) + max(0.0, $slow_high - 0.45)}]
-      set score [list $miss [expr {abs(($slow_low + $slow_high) / 2.0 - 0.25)}]]
+      set score [list $miss [expr {abs(($slow_low + $slow_high) / 2.0 - 0.15)}]]
       if {$best eq "" || [lindex $score 0] < [lindex $best 0] - 1e-6
           || abs([lindex $score 0] - [lindex $best 0]) <= 1e-6 && [lindex $score 1] < [lindex $best 1]} {
         set best [list {*}$score $master $slow_low $slow_high $fast_low $fast_high]
