@@ -87,11 +87,13 @@ export SCAN_CHAINS = 8
 
 # SPARE CELLS
 # One cluster for each square of about KD_SPARE_PITCH um that holds at least
-# KD_SPARE_MIN_CELLS logic cells after global placement. A pair A/B gives A
-# to even clusters and B to odd ones. The mix is derived in the
-# specification's spare cell section.
+# KD_SPARE_MIN_CELLS logic cells after global placement, and more where
+# logic lies farther than KD_SPARE_REACH um from every cluster. A pair A/B
+# alternates between the squares like a checkerboard. The mix is derived in
+# the specification's spare cell section.
 export KD_SPARE_PITCH = 250
 export KD_SPARE_MIN_CELLS = 150
+export KD_SPARE_REACH = 350
 export KD_SPARE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
                         sg13g2_and2_1/sg13g2_or2_1 sg13g2_a21oi_1/sg13g2_o21ai_1 sg13g2_mux2_1 \
                         sg13g2_xor2_1/sg13g2_xnor2_1 sg13g2_buf_2 sg13g2_sdfrbpq_1 sg13g2_antennanp

@@ -33,6 +33,7 @@ proc on_macro {x y boxes} {
 }
 
 set squares [dict create]
+set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE" || [string match sg13g2_tie* [$master getName]]} {
@@ -42,6 +43,7 @@ foreach inst [$block getInsts] {
   set column [expr {min($columns - 1, int(($x - [$core xMin]) / $step_x))}]
   set row [expr {min($rows - 1, int(($y - [$core yMin]) / $step_y))}]
   dict lappend squares "$column $row" [list $x $y]
+  lappend logic [list $x $y]
 }
 
 # MIX
@@ -58,7 +60,7 @@ set clusters 0
 set untouched {}
 set counts [dict create]
 set ties 0
-set kept {}
+set sites {}
 set order [lmap key [dict keys $squares] {list $key [llength [dict get $squares $key]]}]
 foreach entry [lsort -integer -decreasing -index 1 $order] {
   lassign $entry key count
@@ -93,16 +95,75 @@ foreach entry [lsort -integer -decreasing -index 1 $order] {
   # by side, so a cluster closer than 0.6 pitches to a fuller square's is
   # left out.
   set near 0
-  foreach point $kept {
-    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) < 0.6 * $pitch} {
+  foreach site $sites {
+    if {abs([lindex $site 2] - $x) + abs([lindex $site 3] - $y) < 0.6 * $pitch} {
       set near 1
     }
   }
   if {$near} {
     continue
   }
-  lappend kept [list $x $y]
+  lappend sites [list $column $row $x $y]
+}
 
+# REACH
+# Logic that no square's cluster serves within KD_SPARE_REACH um, such as
+# the port buffers along the west edge where the squares are nearly empty,
+# gets a cluster at the middle of the far cells round the farthest one.
+set reach [ord::microns_to_dbu $::env(KD_SPARE_REACH)]
+proc nearest_site {x y sites} {
+  set best ""
+  foreach site $sites {
+    set distance [expr {abs([lindex $site 2] - $x) + abs([lindex $site 3] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+while {1} {
+  set far {}
+  set farthest ""
+  foreach point $logic {
+    set distance [nearest_site {*}$point $sites]
+    if {$distance > $reach} {
+      lappend far $point
+      if {$farthest eq "" || $distance > [lindex $farthest 0]} {
+        set farthest [list $distance {*}$point]
+      }
+    }
+  }
+  if {$farthest eq ""} {
+    break
+  }
+  lassign [lrange $farthest 1 2] fx fy
+  set x_sum 0.0
+  set y_sum 0.0
+  set count 0
+  foreach point $far {
+    if {abs([lindex $point 0] - $fx) + abs([lindex $point 1] - $fy) <= $reach / 2} {
+      set x_sum [expr {$x_sum + [lindex $point 0]}]
+      set y_sum [expr {$y_sum + [lindex $point 1]}]
+      incr count
+    }
+  }
+  set x [expr {round($x_sum / $count)}]
+  set y [expr {round($y_sum / $count)}]
+  if {[on_macro $x $y $macro_boxes]} {
+    set x $fx
+    set y $fy
+  }
+  set column [expr {min($columns - 1, int(($x - [$core xMin]) / $step_x))}]
+  set row [expr {min($rows - 1, int(($y - [$core yMin]) / $step_y))}]
+  if {[lsearch -exact [lmap site $sites {lrange $site 0 1}] [list $column $row]] >= 0} {
+    utl::error FLW 921 "logic at [ord::dbu_to_microns $fx] [ord::dbu_to_microns $fy] um is out of reach, but its square already holds a cluster"
+  }
+  lappend sites [list $column $row $x $y]
+}
+
+# CLUSTERS
+foreach site $sites {
+  lassign $site column row x y
   set name [format "spare_c%dr%d" $column $row]
   set tied_low {}
   set tied_high {}
