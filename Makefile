@@ -264,6 +264,50 @@ test_check_layout: final
 		echo "check_gds_top_metal2: the check missed the damage"; exit 1; \
 	fi
 
+# SPARE CELLS CHECK
+# The spares of a layout held to the plan, by default on the final layout,
+# with the cluster names from the placed layout. Each cluster is made as a
+# block of about 20 by 15 um that legalization spreads. On the placed A0
+# layout the worst cell lay 38.5 um from its cluster's middle and every
+# middle inside its square, so the limits are 50 um and 20 um. The reach
+# bound is the placement rule's KD_SPARE_REACH plus the spread limit, since
+# the rule measures from the cluster's place at global placement.
+SPARES_ODB ?= 6_final.odb
+SPARES_PLAN_ODB ?= $(RESULTS)/3_place.odb
+SPARES_SPREAD ?= 50
+SPARES_SQUARE_MARGIN ?= 20
+SPARES_REACH ?= 400
+export SPARES_SPREAD SPARES_SQUARE_MARGIN SPARES_REACH SPARES_PLAN_ODB
+SPARES_BUILD = $(if $(filter 6_final.odb,$(SPARES_ODB)),final)
+CHECK_SPARES = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.tcl SPARES_ODB=$(SPARES_ODB)
+
+.PHONY: check_spares test_check_spares
+
+check_spares: $(SPARES_BUILD)
+	$(CHECK_SPARES) RUN_LOG_NAME_STEM=check_spares
+
+test_check_spares: $(SPARES_BUILD)
+	@for test in tests/cases/check_spares_*.tcl; do \
+		case=$$(basename $$test .tcl); \
+		$(CHECK_SPARES) RUN_LOG_NAME_STEM=$$case DAMAGE=$(CURDIR)/$$test > /dev/null 2>&1; \
+		if grep -q "^FAIL  $${case#check_spares_} " $(WORK)/logs/$$case.log \
+			&& grep -q "^check_spares on .* [1-9][0-9]* failed$$" $(WORK)/logs/$$case.log; then \
+			echo "$$case: fails as it should"; \
+		else \
+			echo "$$case: the check missed the damage"; exit 1; \
+		fi; \
+	done
+
+# CELL COUNT BY KIND
+# For example make cell_kinds KINDS_ODB=<6_final.odb>, with the synthesized
+# database beside it.
+.PHONY: cell_kinds
+
+KINDS_ODB ?= 6_final.odb
+
+cell_kinds: $(if $(filter 6_final.odb,$(KINDS_ODB)),final)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/cell_kinds.tcl RUN_LOG_NAME_STEM=cell_kinds KINDS_ODB=$(KINDS_ODB)
+
 # SIGN-OFF
 # Builds A0, A1 and Revision B to GDS, each once, then runs the sign-off
 # command on each, side by side, and the own checks on each final layout
@@ -473,7 +517,7 @@ A1_SYNTH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(A1_VERILOG)"
 A1_ECO_INPUTS = eco/a1/dwell_floor.tcl flow/eco_lib.tcl flow/extract.tcl flow/fastroute.tcl scripts/scale_spef.py $(A1_SDC) $(FLOW_FILES)
 
-.PHONY: a1 a1_source a1_synth a1_changes a1_eco a1_final a1_signoff
+.PHONY: a1 a1_source a1_synth a1_changes a1_eco a1_final a1_signoff dwell_floor_bench
 
 a1: a1_final
 
@@ -501,6 +545,13 @@ a1_eco: $(A1_BASE_BUILD) a1_synth
 
 a1_final: a1_eco
 	$(call stamped,a1_final,$(STAMPS)/a1_eco,$(FINAL_INPUTS),$(A1)/results/6_final.gds,$(A1_ORFS) do-finish do-gds)
+
+# A1's bench run of the dwell floor on A0's RTL, where it must fail, and on
+# A1's, where it must pass.
+dwell_floor_bench: a1_source
+	rm -rf $(A1)/a0_bench && mkdir -p $(A1)/a0_bench && cp -r rtl tb model $(A1)/a0_bench/
+	patch -d $(A1)/a0_bench -p1 --quiet --no-backup-if-mismatch < eco/a1/bench.patch
+	python3 scripts/dwell_floor_bench.py --design design.json --a0 $(A1)/a0_bench --a1 $(A1_SOURCE) --work $(A1)/dwell_floor_bench
 
 # Registers and named nets of the base's synthesis that A1's synthesis
 # does not match, from a pairwise proof of the two netlists by name.

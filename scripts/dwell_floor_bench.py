@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+PDK_REF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+SRAM_MODELS = PDK_REF / "sg13g2_sram" / "verilog"
+SRAM_FILES = [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist.v",
+    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+]
+CLOCK_GATE = """module sg13g2_slgcp_1 (output GCLK, input CLK, input GATE, input SCE);
+  logic enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+"""
+VERILATOR = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+             "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
+             "--cc", "--main", "--exe", "--top-module", "kd_tb", "-o", "bench",
+             "--x-initial", "unique", "--x-assign", "unique"]
+
+
+def finish(failed, detail):
+    print(f"dwell_floor_bench: {detail}, {'FAIL' if failed else 'PASS'}")
+    sys.exit(1 if failed else 0)
+
+
+def run(command, log, what, timeout, cwd=None):
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd)
+    except subprocess.TimeoutExpired:
+        finish(True, f"could not run, {what} took over {timeout} s, see {log}")
+    except FileNotFoundError:
+        finish(True, f"could not run, {command[0]} is not installed")
+    return result.returncode, log.read_text(errors="replace").splitlines()
+
+
+# The run of the stepping in SOURCE, whose RTL, bench and model follow the
+# file lists of the design description DESIGN.
+def simulate(label, source, design, work):
+    work.mkdir(parents=True, exist_ok=True)
+    files = [source / name for name in design["files"] + design["bench"]["files"]]
+    missing = [str(name) for name in files if not name.is_file()]
+    if missing:
+        finish(True, f"could not run, {label}: {missing[0]} is missing")
+    gate = work / "clock_gate.sv"
+    gate.write_text(CLOCK_GATE)
+    command = VERILATOR + ["--Mdir", str(work / "obj")]
+    command += [str(SRAM_MODELS / name) for name in SRAM_FILES] + [str(gate)] + [str(name) for name in files]
+    status, lines = run(command, work / "verilator.log", f"{label}: verilating", 900)
+    if status != 0:
+        finish(True, f"could not run, {label}: verilator failed, see {work / 'verilator.log'}")
+    status, lines = run(["make", "-s", "-C", str(work / "obj"), "-f", "Vkd_tb.mk", "-j", "4"],
+                        work / "compile.log", f"{label}: compiling", 1800)
+    if status != 0:
+        finish(True, f"could not run, {label}: the compile failed, see {work / 'compile.log'}")
+    status, lines = run([str(work / "obj" / "bench"), "+test=dwell_floor", "+period_ns=8.333"],
+                        work / "run.log", f"{label}: the run", 600, cwd=source)
+    verdict = [line for line in lines if line.startswith("BENCH ")]
+    if not verdict:
+        finish(True, f"could not run, {label}: the run printed no verdict, see {work / 'run.log'}")
+    return verdict[-1] == "BENCH PASS", lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", type=Path, required=True, help="the base's design description")
+    parser.add_argument("--a0", type=Path, required=True, help="A0's RTL with A1's bench and model")
+    parser.add_argument("--a1", type=Path, required=True, help="A1's RTL, bench and model")
+    parser.add_argument("--work", type=Path, required=True)
+    args = parser.parse_args()
+    design = json.loads(args.design.read_text())
+
+    # A0 lets a dwell below 16 through, so the run must fail there on the
+    # spacing of servo_speed_step, and pass on A1.
+    a0_passed, a0_lines = simulate("A0", args.a0, design, args.work / "a0")
+    a1_passed, a1_lines = simulate("A1", args.a1, design, args.work / "a1")
+    spacing = [line for line in a0_lines if "servo_speed_step changed" in line]
+    for line in spacing[:2] + [line for line in a1_lines if line.startswith("dwell floor:")]:
+        print(line)
+    print(f"A0: {'BENCH PASS' if a0_passed else 'BENCH FAIL'}, A1: {'BENCH PASS' if a1_passed else 'BENCH FAIL'}")
+    if a0_passed or not spacing:
+        finish(True, "the run does not fail on A0 by the spacing of servo_speed_step")
+    finish(not a1_passed, "fails on A0 and " + ("passes" if a1_passed else "fails") + " on A1")
+
+
+if __name__ == "__main__":
+    main()
