@@ -298,6 +298,17 @@ test_check_spares: $(SPARES_BUILD)
 		fi; \
 	done
 
+# FREE SPARES NEAR A POINT
+# For example make spares_near SPARES_AT="1400 650" SPARES_ODB=<6_final.odb>
+SPARES_AT ?= 0 0
+SPARES_COUNT ?= 30
+
+.PHONY: spares_near
+
+spares_near:
+	@SPARES_AT="$(SPARES_AT)" SPARES_COUNT=$(SPARES_COUNT) SPARES_ODB=$(abspath $(if $(filter 6_final.odb,$(SPARES_ODB)),$(RESULTS)/6_final.odb,$(SPARES_ODB))) \
+		openroad -no_init -exit scripts/spares_near.tcl 2>&1 | grep -v "^OpenROAD\|^Features\|license"
+
 # CELL COUNT BY KIND
 # For example make cell_kinds KINDS_ODB=<6_final.odb>, with the synthesized
 # database beside it.

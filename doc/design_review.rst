@@ -300,3 +300,65 @@ The designed ``clk_core`` tree (specification, "Clock tree") was reviewed agains
 
 The review found the budget sound: a chain rebuilt from the Liberty gives 2.02 to 2.31 ns to the flops, a 400 um ``buf_16`` step 0.14 to 0.18 ns with 0.012 ns of wire RC, and the trunk's own skew 0.01 to 0.05 ns, since a buffer's delay depends on its whole net's load. It found no driver over 8 loads, enough enable slack for gates moved beside their root buffers, and no new hazard in shift mode. Every leaf can be full, which Revision B allows because it adds no flop.
 
+
+Spare cells and the metal fix
+-----------------------------
+
+The plan for spare cells in the base (A0), the dwell floor as a metal-only fix (A1) and Revision B on A1 was reviewed once against the requirements, release 1.1's records and scripts and the sign-off command's help, before any work. The RTL change was then read against the specification, cycle by cycle, in a separate review that also ran the patched buffer manager alone in Icarus against the unpatched one (68 checks at STEP_DWELL 0, 1, 15, 16, 17 and 65535, writes during a running dwell, reset, the clock gate and scan mode). Rows S6 and S7 were found while the plan was carried out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Spare flops with a tied clock, kept off the chains, fail the floorplan check and the scan shift, stop the chain stitcher, and a fix that uses one adds a clock sink to a frozen tree.
+     - Serious
+     - Spare flops are scan flops on ``clk_core``, made after the reset ties and before the stitcher, and join the nearest cluster of ungated flops under the tree. D and reset are tied. A fix rewires only D and Q.
+     - ``make check_floorplan`` and ``make scan_shift`` on A0 and A1, ``make check_spares``, frozen ``clock_tree`` in A1's sign-off
+   * - S2
+     - A rewired net of the fix breaks an antenna rule, and the flow's ``repair_antennas`` adds diodes, or the ECO removes and replaces fill, and frozen ``base_layers`` fails.
+     - Serious
+     - Each cluster holds a spare diode. ``eco/a1/dwell_floor.tcl`` never calls ``repair_antennas`` or touches fill, mends an antenna with a spare diode, and stops on any changed cell.
+     - Sign-off ``antenna`` and ``frozen`` on A1
+   * - S3
+     - Revision B's configuration still points at A0's design description, synthesis and database, so ``equiv`` and ``rtl`` fail on the dwell counter and gate simulation never tests the floor.
+     - Serious
+     - Revision B's configuration takes A1's design description, A1's synthesis and ``[frozen]`` from A1's final database.
+     - Revision B's sign-off
+   * - S4
+     - A check of "at least 16 ``clk_core`` cycles between changes" at ``servo_speed_step`` fails on correct RTL, since the crossing shows a change at the fourth ``clk_servo`` edge, so port intervals of 120 ns follow core intervals of 133 ns.
+     - Serious
+     - The bench checks max(``STEP_DWELL``, 16) cycles less one ``clk_servo`` period and no skipped step, and :doc:`interface` states the port guarantee so.
+     - ``make dwell_floor_bench``: the run fails on A0's RTL and passes on A1's
+   * - S5
+     - Judging the spare plan against the 0.6 ns limit at global route lets a 0.55 ns tree through, which routing took 0.07 to 0.13 ns worse on release 1.1.
+     - Serious
+     - Each trial was judged at global route against release 1.1's global-route figures, the trunk rule in a trial of its own, and the routed A0 against the specification.
+     - Run record "Spare cells and Revision A1", trials 1 to 7
+   * - S6
+     - One tie cell per cluster, as planned, drives the 23 tied pins of a cluster, against the kit's fanout limit of 8, which sign-off checks on every pin.
+     - Serious
+     - One tie cell for every eight tied pins, three to a cluster.
+     - Sign-off ``electrical`` fanout on A0
+   * - S7
+     - The specification's buffer manager section still said the RTL has no floor on ``STEP_DWELL``, which A1 contradicts (STEP_DWELL 1: the text allows the next change one cycle after a change, A1 makes it 16 cycles later).
+     - Minor
+     - The section now gives D for A0 and A1.
+     - Reading
+   * - S8
+     - The text did not say whether a core reset starts a dwell. The RTL clears the counter, so the first change after a reset is not held back.
+     - Minor
+     - :doc:`interface` and the specification now say so.
+     - Reading
+   * - S9
+     - The base bench's step monitor takes its minimum dwell from the value as written, with 2.5 ``clk_servo`` periods of margin, and would not catch an A1 build without the floor.
+     - Minor
+     - A1's bench applies the floor in that monitor too, and the new run checks the exact spacing and the sum over runs of up to eight changes.
+     - ``make dwell_floor_bench``
+
+The RTL review found no fault in the RTL: every case gave the intervals of the specification on A1 and A0's on the unpatched module, the clock gate's enable path is untouched, and the register reads back the value written. It ran the buffer manager alone at zero delay, not the full bench, the netlist or the ECO.

@@ -25,7 +25,7 @@ endmodule
 VERILATOR = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
              "--cc", "--main", "--exe", "--top-module", "kd_tb", "-o", "bench",
-             "--x-initial", "unique", "--x-assign", "unique"]
+             "--x-initial", "unique", "--x-assign", "unique", "--output-split-cfuncs", "1000"]
 
 
 def finish(failed, detail):
@@ -59,7 +59,8 @@ def simulate(label, source, design, work):
     status, lines = run(command, work / "verilator.log", f"{label}: verilating", 900)
     if status != 0:
         finish(True, f"could not run, {label}: verilator failed, see {work / 'verilator.log'}")
-    status, lines = run(["make", "-s", "-C", str(work / "obj"), "-f", "Vkd_tb.mk", "-j", "4"],
+    status, lines = run(["make", "-s", "-C", str(work / "obj"), "-f", "Vkd_tb.mk", "-j", "4",
+                         "OPT_FAST=-O1", "OPT_GLOBAL=-O1"],
                         work / "compile.log", f"{label}: compiling", 1800)
     if status != 0:
         finish(True, f"could not run, {label}: the compile failed, see {work / 'compile.log'}")

@@ -1,0 +1,78 @@
+Spare cells and Revision A1
+===========================
+
+Release 1.2 puts spare cells into the base (A0), adds the dwell floor as a metal-only fix on A0's final database (A1), and makes Revision B on A1. A0 is the twentieth run of the flow. Every trial below ran from the placement stage or the tree stage in a clean clone of the commit named, at 8 threads, and was judged at global route with ``make clock_report CLOCK_ODB=5_1_grt.odb CLOCK_PARASITICS=global_routing`` against release 1.1's global-route figures (skew about 0.51, 0.35 and 0.26 ns at the slow, typical and fast corners, SRAM leads 0.002 to 0.426 ns, port registers at most 2.11 ns, no overflow), as the plan's review asked (design review, S5).
+
+Trials at global route
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 10 33 18 14 9 9
+
+   * - Trial
+     - Commit
+     - Change
+     - Skew slow / typ / fast (ns)
+     - SRAM leads (ns)
+     - Port registers (ns)
+     - Setup (ns)
+   * - 1
+     - ``9b02303``
+     - Spares, 31 clusters, trunk rule
+     - 0.783 / 0.554 / 0.412
+     - -0.015 to 0.478
+     - 2.060
+     - +0.07
+   * - 1x
+     - ``9b02303``
+     - As trial 1 without the trunk rule (``KD_TRUNK_NDR=0``)
+     - 0.844 / 0.608 / 0.453
+     - -0.052 to 0.553
+     - 2.130
+     - +0.07
+   * - 2
+     - ``724f7a7``
+     - Spare flops join the nearest cluster of the design's flops
+     - 0.829 / 0.574 / 0.418
+     - -0.172 to 0.340
+     - 2.045
+     - +0.09
+   * - 3
+     - ``eaef717``
+     - Clock groups split where they cross a macro, no group of one
+     - 0.743 / 0.550 / 0.418
+     - 0.309 to 0.743
+     - 2.114
+     - -0.12
+   * - 4
+     - ``ceb3a9e``
+     - Tree buffers move to their real loads, the builder's dummy loads follow
+     - 0.563 / 0.415 / 0.317
+     - 0.114 to 0.495
+     - 2.044
+     - -0.12
+   * - 5
+     - ``9b45a7c``
+     - SRAM heads aim at 0.15 ns of lead at the tree stage, not 0.25
+     - 0.467 / 0.317 / 0.226
+     - -0.052 to 0.419
+     - 2.044
+     - -0.01
+   * - 6
+     - ``1747932``
+     - Spare clusters also where logic lies beyond 350 um of every cluster (35 clusters)
+     - 0.496 / 0.339 / 0.236
+     - 0.017 to 0.392
+     - 2.085
+     - -0.10
+
+Trial 6 met every bar and went on to detailed routing. No trial overflowed.
+
+Trial 1 put 31 clusters on the grid. Its tree lost 0.3 ns of skew against release 1.1, for two reasons that the latency map (``make clock_map``) showed. One spare flop, alone in its square, became a cluster head of one flop, which the builder skips (``CTS-0041 Net "clkhead_5_net" has 1 sinks``), so it arrived at 1.512 ns, two stages early. And a leaf buffer of bank 5's capture gate stood at (1,822, 234) um, below bank 5, while its four flops sat in the channel above it, which made them the latest at 2.295 ns. The other spare flops had also formed six new cluster heads, and one tap above bank 5's capture gate drove eight heads instead of seven.
+
+Trial 1x differs from trial 1 only by the trunk rule. Without it insertion was 0.07 ns longer and skew 0.06 ns worse at the slow corner, and with the two faults above taken out of both the skew was 0.655 ns without the rule against 0.577 with it. The rule stays.
+
+Trial 2 kept the spare flops out of the cluster forming and hung each on the nearest cluster of the design's flops. The clusters still changed with the placement (54 against release 1.1's 64), and k-means left one cluster and one gate copy with a single flop each. Trial 3 splits a group that crosses a macro at its most central sink and merges any group of one into the nearest group. It removed the groups of one, but the late flops of trial 1's kind stayed: a leaf buffer of an ungated cluster stood at (1,107, 359) um, above bank 6, driving four flops in the channel below it. The buffer's fifth load was ``clkload253``, a dummy load that the builder adds to balance a branch, placed north of bank 6. Moving the buffer to the middle of all its loads put it on the macro. From trial 4 on, the buffers move to the middle of their real loads and the dummy loads follow them, and the skew fell by 0.18 ns.
+
+In trial 4 the early end of the skew was the SRAM clock pins, whose leads had grown by up to 0.19 ns from the tree stage (0.194 to 0.310 ns) to global route (0.216 to 0.495 ns for banks 2 and 3). Trial 5 aims the heads at 0.15 ns at the tree stage, which took 0.1 ns off the skew but left banks 6 and 7, whose leads fell by 0.11 ns instead, at -0.052 ns. Trial 6, with the reach rule's four more clusters, gave a tree whose every figure is within release 1.1's, and its leads stayed between 0.017 and 0.392 ns. The last repair on the routed database sets the leads again on the extraction in any case.
