@@ -136,3 +136,14 @@ This second proof passes (induction length 12, 101 s), so the mutant's flush bit
 Several first attempts failed, none of them at a port. The staging proof first compared ``access_valid`` in every cycle and failed at step 11, in the first cycle of a second reset, which led to the exception in the table. The inductions of the encoder proofs failed until we added invariants that hold from reset (a running copy of at least 2 bytes, consistent byte counts in the parse stage, ``sy_record_end`` only with ``sy_valid``), and one failure came from a case statement that Yosys had turned into a ROM, whose contents the induction left free, so the proofs now map every memory to flops.
 
 The five arguments of the table above therefore hold, with two corrections. The flush bit of survivor 92 also changes in cycles without a valid item, and the symbol of survivor 25 does reach the packer's output word and the staging input slot in cycles without a valid word, where no later stage takes it. Nothing was turned into a bench stimulus, since no proof gave a counterexample. What stays unproven is the copy of the flush bit through the stages of ``kd_match`` for survivor 92 and the neighbour assumptions themselves (marker items from the ingress, lookups only while the table is ready), which rest on the RTL as read.
+
+A1's draw
+---------
+
+The mutants check on A1's design (``signoff/kediri_dce_a1.toml``) draws its own set. It passes with 27 of 30 caught (90%, bar 85%) and 17 of 20 control mutants (85%, bar 70%), with lines and branches at 99.55% and 98.72%, and leaves the five survivors above and one new one::
+
+    survivor 96 (control): rtl/kd_ingress.sv:227: queue_count == 3'(position - slot) stuck at 1, in u_ingress.view_first
+
+The survivor is reported in the logic of ``view_first``, but the mutated netlist switches the compare of position 2, slot 0, which the kind, value, first and last fields of that position share. A beat is taken only while ``queue_count`` is at most 2, because ``host_tready`` rises only with a backlog of at most 2 and never in two cycles in a row. The changed condition therefore writes position 2 only when it lies at or beyond the new count, in queue entries that are rewritten before they are read. The proof ``ingress_view_first`` compares every output of ``kd_ingress`` against the mutant in every cycle, and each queue field only below ``queue_count``. It assumes nothing beyond the common reset and mode rules and passes by k-induction (depth 12, shortest passing length 3, 15 s). The same miter with the compare stuck at position 1 fails at step 12 in a bounded run, and with only ``view_first`` stuck at position 0 it fails at step 11 on ``ib_first``. These two were run by hand and are not damage cases of ``make test_mutant_proofs``. The seven proofs take about nine and a half minutes on one core each.
+
+The tool's label "in the logic of X" can name one of several signals that a mutated condition drives. The proof of survivor 92 changes only ``slot_flush``. If the tool switches the whole ``issue && i < 2`` condition there, that proof covers a narrower mutant than the one drawn. The netlist of survivor 92 was not read to settle this.
