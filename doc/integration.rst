@@ -127,5 +127,5 @@ A0 carries 35 clusters of spare cells over its whole standard-cell area (specifi
 
 1. Write the fix as an RTL patch in ``eco/``, with its bench change, and synthesize the patched copy as ``make a1_synth`` does. Compare the synthesis with the base's by register (``make a1_changes`` runs ``scripts/changed_registers.tcl``), which lists the registers and named nets whose function may have changed.
 2. Find the free spares near the logic that changes, for example ``make spares_near SPARES_AT="1400 650" SPARES_ODB=build/a1/results/6_final.odb``, which lists them by kind and distance. A gate is free while its inputs are on its cluster's tie nets and its output is open.
-3. Write the script on the last stepping's final database as ``eco/a1/dwell_floor.tcl`` is written: the new logic as gates of the spare kinds, each on the nearest free spare, its ``dont_touch`` lifted for the rewiring and set again, the loads moved to the new nets. The script's procedures ``hold_others`` and ``release_others`` route only the changed nets, with every other signal net held as a special net with a copy of its wires for the router's run, and an antenna on a changed net is mended by a spare diode, never by ``repair_antennas``. Fill is not touched.
+3. Write the script on the last stepping's final database as ``eco/a1/dwell_floor.tcl`` is written: the new logic as gates of the spare kinds, each on the nearest free spare, its ``dont_touch`` lifted for the rewiring and set again, the loads moved to the new nets. The procedures ``eco_hold`` and ``eco_release`` of ``flow/eco_lib.tcl`` route only the changed nets, with every other signal net held as a special net with a copy of its wires for the router's run, and an antenna on a changed net is mended by a spare diode, never by ``repair_antennas``. Fill is not touched.
 4. Prove it metal only: the script compares every cell, fill included, with the start and fails on any added, removed, moved, resized or turned cell, and reports the layers of the changed nets. Sign-off's ``[frozen]`` table keeps ``base_layers``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``ports`` against the start, with goals of no cell added, removed, resized or moved, and ``equiv`` proves the final netlist against the fix's synthesis. ``make clock_compare`` shows the clock tree identical, and ``make check_spares`` that every spare is still on its master and in its cluster, with the used ones listed.

@@ -63,11 +63,86 @@ proc eco_changed_nets {snapshot} {
   return $changed
 }
 
+# HELD NETS
+# The router rewrites every net that it reads. A net is held by making it a
+# special net with a copy of its wires for the router's run, with its own
+# wires detached and given back afterwards. The router then crashed writing
+# its access points over those of the routed database, so they are cleared
+# first.
+proc eco_hold {nets} {
+  set held {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set copy [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+          odb::dbSBox_create $copy [$box getTechVia] $x $y NONE
+        } else {
+          odb::dbSBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    $net setSpecial
+    $net clearGuides
+    $wire detach
+    lappend held [list $net $wire]
+  }
+  if {[llength $held] > 0} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+    }
+  }
+  return $held
+}
+
+proc eco_release {held} {
+  foreach entry $held {
+    lassign $entry net wire
+    foreach copy [$net getSWires] {
+      odb::dbSWire_destroy $copy
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "the router wrote wires on held net [$net getName]"
+    }
+    $wire attach $net
+  }
+}
+
 # Detailed routing. The router can stop on a pin of an untouched net that
 # finds no access point past the net's old wires (DRT-1231). Those nets lose
 # their wires too, and the router starts again, three times at most.
+# The trunk nets with their non-default rule routed only in the full detailed
+# route: in a repair the router left 17 of them open (DRT-0206). A trunk net
+# with its wires is held, and one that the repair changed is routed again at
+# default width.
 proc eco_route {label} {
   set block [ord::get_db_block]
+  set rule_nets {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      $net setNonDefaultRule NULL
+      puts "$label: [$net getName] is routed again at default width"
+    } else {
+      lappend rule_nets $net
+    }
+  }
+  set held [eco_hold $rule_nets]
   set route_log ""
   set arguments [list -output_drc $::env(REPORTS_DIR)/${label}_drc.rpt -output_maze $::env(RESULTS_DIR)/${label}_maze.log -verbose 1]
   if {[info exists ::env(OR_SEED)]} {
@@ -93,6 +168,7 @@ proc eco_route {label} {
     }
     global_route -end_incremental
   }
+  eco_release $held
 }
 
 # EXTRACTION

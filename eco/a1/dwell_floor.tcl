@@ -357,9 +357,7 @@ foreach move $moves {
 set touched [lsort -unique $touched]
 
 # ROUTING
-# Only the touched nets are routed. The router rewrites every net that it
-# reads, so each other signal net is held for the run as a special net with
-# a copy of its wires, and gets its own wires back afterwards.
+# Only the touched nets are routed, and every other net keeps its wires.
 set layers_before {}
 foreach net $touched {
   dict set layers_before [$net getName] [wire_layers $net]
@@ -371,64 +369,19 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/a1_congestion.rpt
 
-proc hold_others {touched} {
-  set held {}
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $net in $touched || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set wire [$net getWire]
-    set copy [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $shape]} {
-        set box [$shape cget -shape]
-        if {[$box isVia]} {
-          lassign [$box getViaXY] x y
-          odb::dbSBox_create $copy [$box getTechVia] $x $y NONE
-        } else {
-          odb::dbSBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-      }
-    }
-    $net setSpecial
-    $net clearGuides
-    $wire detach
-    lappend held [list $net $wire]
-  }
-  return $held
-}
-
-proc release_others {held} {
-  foreach entry $held {
-    lassign $entry net wire
-    foreach copy [$net getSWires] {
-      odb::dbSWire_destroy $copy
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      error "A1: the router wrote wires on held net [$net getName]"
-    }
-    $wire attach $net
-  }
-}
-
-# The router stopped with a crash as it wrote back its access points over
-# those that the base's routing left on the pins, so those are cleared
-# first.
+# Every other signal net is held for the router's run (eco_hold in
+# flow/eco_lib.tcl), so only the touched nets are routed.
 proc route_touched {touched label} {
-  set held [hold_others $touched]
-  puts "Held [llength $held] nets, routing [llength $touched]"
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
+  set others {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && $net ni $touched} {
+      lappend others $net
     }
   }
+  set held [eco_hold $others]
+  puts "Held [llength $held] nets, routing [llength $touched]"
   detailed_route -output_drc $::env(REPORTS_DIR)/${label}_drc.rpt -verbose 1
-  release_others $held
+  eco_release $held
 }
 route_touched $touched a1_route
 
