@@ -105,6 +105,28 @@ set snapshot [eco_snapshot]
 remove_fillers
 global_route -start_incremental
 
+# TRUNK RULE
+# The detailed router left trunk nets with the rule of twice the width and
+# spacing open at clock pins and short of Metal4 and Metal5 minimum area (21
+# open nets in sign-off's routing check on the twentieth run), so the trunk
+# is routed again here at default width. Each net is disconnected and
+# connected again at one pin, so that the global router gives it guides.
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  $net setNonDefaultRule NULL
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr trunk_nets
+}
+note "trunk nets routed again at default width: $trunk_nets"
+
 # CLOCK PINS
 # Every register clock pin, that is every input on a clock net but those of
 # buffers, inverters, diodes, clock gates and macros, with its worst slew at
