@@ -320,9 +320,11 @@ cell_kinds: $(if $(filter 6_final.odb,$(KINDS_ODB)),final)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/cell_kinds.tcl RUN_LOG_NAME_STEM=cell_kinds KINDS_ODB=$(KINDS_ODB)
 
 # SIGN-OFF
-# Builds A0, A1 and Revision B to GDS, each once, then runs the sign-off
-# command on each, side by side, and the own checks on each final layout
-# meanwhile. RECORD=--record renews runs/signoff.csv.
+# Builds A0, A1 and Revision B to GDS, each once, and runs the sign-off
+# command and the own checks on each. A0's sign-off and checks start as soon
+# as A0 is built and run while A1 and Revision B build, and each stepping's
+# sign-off starts when its GDS exists. RECORD=--record renews
+# runs/signoff.csv.
 SIGNOFF_FULL ?= $(CURDIR)/build/signoff-full
 A1_ODB_BUILT = $(A1)/results/6_final.odb
 REVB_ODB_BUILT = $(REVB)/results/6_final.odb
@@ -338,24 +340,28 @@ A1_CHECKS = "a1_changes" "clock_report CLOCK_ODB=$(A1_ODB_BUILT)" "clock_compare
 REVB_CHECKS = "clock_compare REVB_ODB=$(REVB_ODB_BUILT)" "test_clock_compare" \
 	"scan_shift SCAN_ODB=$(REVB_ODB_BUILT)" "xcheck_netlist NETLIST=$(REVB)/results/6_final.v" \
 	"views VIEW_RESULTS=$(REVB)/results VIEW_SDC=$(CURDIR)/constraints/kediri_dce_revb.sdc VIEW_OUT=$(CURDIR)/build/views/revb"
-SIGNOFF_RUNS = "signoff/kediri_dce.toml --out $(SIGNOFF_FULL)" \
-	"signoff/kediri_dce_a1.toml -D base=$(BASE_A0) --out $(CURDIR)/build/signoff-a1" \
-	"signoff/kediri_dce_revb.toml -D base=$(BASE) --out $(CURDIR)/build/signoff-revb"
+SIGNOFF_FAILED = $(CURDIR)/build/signoff-failed.txt
 
-signoff: final a1_final revb_final
-	@failed=""; pids=""; \
-	for run in $(SIGNOFF_RUNS); do \
-		name=$$(basename $${run%% *} .toml); \
-		signoff run $$run $(RECORD) > build/$$name.signoff.log 2>&1 & pids="$$pids $$!:$$name"; \
-	done; \
-	for check in $(SIGNOFF_CHECKS) $(A1_CHECKS) $(REVB_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
-	done; \
+signoff: final
+	@rm -f $(SIGNOFF_FAILED); mkdir -p build; pids=""; \
+	start() { name=$$1; shift; signoff run "$$@" $(RECORD) > build/$$name.signoff.log 2>&1 & pids="$$pids $$!:$$name"; }; \
+	checks() { for check in "$$@"; do $(MAKE) --no-print-directory $$check || echo "$${check%% *}" >> $(SIGNOFF_FAILED); done; }; \
+	start kediri_dce signoff/kediri_dce.toml --out $(SIGNOFF_FULL); \
+	checks $(SIGNOFF_CHECKS) > build/signoff-checks-a0.log 2>&1 & a0_checks=$$!; \
+	if $(MAKE) --no-print-directory a1_final; then \
+		start kediri_dce_a1 signoff/kediri_dce_a1.toml -D base=$(BASE_A0) --out $(CURDIR)/build/signoff-a1; \
+	else echo a1_final >> $(SIGNOFF_FAILED); fi; \
+	if $(MAKE) --no-print-directory revb_final; then \
+		start kediri_dce_revb signoff/kediri_dce_revb.toml -D base=$(BASE) --out $(CURDIR)/build/signoff-revb; \
+	else echo revb_final >> $(SIGNOFF_FAILED); fi; \
+	wait $$a0_checks; cat build/signoff-checks-a0.log; \
+	checks $(A1_CHECKS) $(REVB_CHECKS); \
 	for entry in $$pids; do \
-		wait $${entry%%:*} || failed="$$failed $${entry##*:}"; \
+		wait $${entry%%:*} || echo "signoff $${entry##*:}" >> $(SIGNOFF_FAILED); \
 		tail -3 build/$${entry##*:}.signoff.log; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi; \
+	echo "signoff: every sign-off and own check passed"
 
 # FEED POINTS
 # Writes the feed points that the [power] table of the sign-off configuration

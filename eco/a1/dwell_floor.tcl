@@ -358,123 +358,36 @@ set touched [lsort -unique $touched]
 set changed_nets [llength $touched]
 
 # ROUTING
-# Only the touched nets are routed, and every other net keeps its wires.
-# A held wire over a pin of a touched net leaves the router no way in (it
-# ended with 21 shorts at spare and load pins so). Every net with a wire on
-# Metal1 to Metal3 within 1 um of a cell that a touched net reaches is
-# routed again too. Each of them is disconnected and connected again at one
-# pin, so that the global router gives it new guides.
-set pin_boxes {}
-set margin [ord::microns_to_dbu 1]
-foreach net $touched {
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend pin_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-}
-set low_layers {Metal1 Metal2 Metal3}
-set neighbours {}
-set path [odb::dbWirePath]
-set shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || $net in $touched || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set paths [odb::dbWirePathItr]
-  $paths begin [$net getWire]
-  set near 0
-  while {!$near && [$paths getNextPath $path]} {
-    while {!$near && [$paths getNextShape $shape]} {
-      set box [$shape cget -shape]
-      if {[$box isVia]} {
-        set layer [[[$box getTechVia] getBottomLayer] getName]
-      } else {
-        set layer [[$box getTechLayer] getName]
-      }
-      if {$layer ni $low_layers} {
-        continue
-      }
-      foreach pin_box $pin_boxes {
-        lassign $pin_box x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-          set near 1
-          break
-        }
-      }
-    }
-  }
-  if {$near} {
-    lappend neighbours $net
-  }
-}
-foreach net $neighbours {
-  foreach iterm [$net getITerms] {
-    if {![[$iterm getInst] isDoNotTouch]} {
-      $iterm disconnect
-      $iterm connect $net
-      break
-    }
-  }
-  lappend touched $net
-}
-puts "Nets near the touched pins, routed again: [llength $neighbours]"
-
+# The touched nets are routed again as a repair routes them (eco_route in
+# flow/eco_lib.tcl), and the router may move other nets' wires to make room.
+# Three attempts to route them with every other net held as it was (as
+# special nets with a copy of their wires) ended with 21 to 49 shorts and
+# spacing violations at spare and load pins that the held wires cover
+# (run record "Spare cells and Revision A1").
 set layers_before {}
 foreach net $touched {
   dict set layers_before [$net getName] [wire_layers $net]
 }
-
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/a1_congestion.rpt
-
-# Every other signal net is held for the router's run (eco_hold in
-# flow/eco_lib.tcl), so only the touched nets and their neighbours are
-# routed. The first route stops after 4 iterations, since the held wires
-# left it stuck at 46 violations from the fourth on.
-proc route_touched {touched label iterations} {
-  set others {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && $net ni $touched} {
-      lappend others $net
-    }
-  }
-  set held [eco_hold $others]
-  puts "Held [llength $held] nets, routing [llength $touched]"
-  set report $::env(REPORTS_DIR)/${label}_drc.rpt
-  detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
-  eco_release $held
-  set ::a1_violations [expr {[file exists $report] ? [regexp -all {violation type:} [exec cat $report]] : 0}]
-}
-route_touched $touched a1_route 4
-
-# Where the held route leaves violations, the touched nets are routed again
-# with every other net free to move, as a repair routes (eco_route), from a
-# new global route, since holding took the other nets' guides. The report
-# says so.
-set held_violations $::a1_violations
-if {$held_violations > 0} {
-  puts "The held route left $held_violations violations, so the other nets are freed"
-  global_route -congestion_report_file $::env(REPORTS_DIR)/a1_free_congestion.rpt
-  eco_route a1_free
-  set ::a1_violations 0
-}
+eco_route a1_route
 
 # ANTENNAS
-# A new net over the antenna ratio gets the nearest free spare diode at its
-# gate, and is routed again, three times at most.
+# A net over the antenna ratio gets the nearest free spare diode at its
+# gates, and is routed again, three times at most.
 for {set round 0} {$round < 3} {incr round} {
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/a1_antennas_$round.log]
   if {$violations == 0} {
     break
   }
   set mended {}
-  foreach net $touched {
-    if {[check_antennas -net [$net getName]] == 0} {
+  global_route -start_incremental
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [check_antennas -net [$net getName]] == 0} {
       continue
     }
     set gates_on_net {}
@@ -498,23 +411,25 @@ for {set round 0} {$round < 3} {incr round} {
     [$diode findITerm A] connect $net
     $diode setDoNotTouch 1
     lappend mended [$net getName] [$diode getName]
-    global_route -start_incremental
+    lappend touched $net
     odb::dbWire_destroy [$net getWire]
-    global_route -end_incremental
   }
-  puts "Antennas: spare diodes on [dict size $mended] nets: $mended"
-  route_touched $touched a1_antenna_$round 64
+  global_route -end_incremental
+  puts "Antennas: spare diodes on [expr {[llength $mended] / 2}] nets: $mended"
+  eco_route a1_antenna_$round
 }
+set touched [lsort -unique $touched]
 if {![design_is_routed]} {
   error "A1: the design has unrouted nets"
 }
-if {$::a1_violations > 0} {
-  error "A1: $::a1_violations routing violations left, see the last report of $::env(REPORTS_DIR)"
-}
+
 
 # METAL ONLY
 # No cell may be added, removed, moved, resized or turned, fill included.
 set failures {}
+if {[check_antennas] > 0} {
+  lappend failures "antenna violations left after three rounds of spare diodes"
+}
 set cells_after 0
 foreach inst [$block getInsts] {
   incr cells_after
@@ -588,9 +503,7 @@ foreach move $moves {
   puts $report "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to $name"
 }
 puts $report ""
-puts $report [expr {$held_violations == 0 ? "Nets routed: [llength $touched] ($changed_nets with changed pins), every other signal net held" \
-  : "The route with $changed_nets changed nets and [llength $neighbours] near them, every other net held, left $held_violations violations, so the nets were routed again with the others free to move"}]
-puts $report "Of those, nets near the touched pins: [llength $neighbours]"
+puts $report "Nets with changed pins: $changed_nets, routed again with the other nets free to move"
 puts $report "Layers and vias of the routed nets, before and after: [lsort [dict keys $layers]]"
 puts $report "Cells: [dict size $cells_before] before, $cells_after after"
 puts $report ""
