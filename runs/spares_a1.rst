@@ -76,3 +76,19 @@ Trial 1x differs from trial 1 only by the trunk rule. Without it insertion was 0
 Trial 2 kept the spare flops out of the cluster forming and hung each on the nearest cluster of the design's flops. The clusters still changed with the placement (54 against release 1.1's 64), and k-means left one cluster and one gate copy with a single flop each. Trial 3 splits a group that crosses a macro at its most central sink and merges any group of one into the nearest group. It removed the groups of one, but the late flops of trial 1's kind stayed: a leaf buffer of an ungated cluster stood at (1,107, 359) um, above bank 6, driving four flops in the channel below it. The buffer's fifth load was ``clkload253``, a dummy load that the builder adds to balance a branch, placed north of bank 6. Moving the buffer to the middle of all its loads put it on the macro. From trial 4 on, the buffers move to the middle of their real loads and the dummy loads follow them, and the skew fell by 0.18 ns.
 
 In trial 4 the early end of the skew was the SRAM clock pins, whose leads had grown by up to 0.19 ns from the tree stage (0.194 to 0.310 ns) to global route (0.216 to 0.495 ns for banks 2 and 3). Trial 5 aims the heads at 0.15 ns at the tree stage, which took 0.1 ns off the skew but left banks 6 and 7, whose leads fell by 0.11 ns instead, at -0.052 ns. Trial 6, with the reach rule's four more clusters, gave a tree whose every figure is within release 1.1's, and its leads stayed between 0.017 and 0.392 ns. The last repair on the routed database sets the leads again on the extraction in any case.
+
+The trunk rule in detailed routing
+----------------------------------
+
+Trial 6 went on to detailed routing and the last repair. The repair's router then stopped on the trunk nets (``[ERROR DRT-0206] checkConnectivity error``, 17 nets with ``pin not visited``). Holding the trunk nets with their wires through the repair's routes let the stage finish, but sign-off's routing check on that layout found 21 trunk nets open at clock pins and 43 Metal4 and Metal5 minimum-area violations on them (``fail opens: 21 of 23349 signal nets open: clktap_1_3_0_net (u_egress.u_output_gate.u_cell/CLK on Metal1 ... does not reach ...)``). A comparison of the wires showed the same trunk wires before and after the repair, so the route stage itself had left them so. The last repair now takes the rule off the 45 trunk nets and routes them again at default width, and the final layout has no non-default rule. The rule's gain at global route (0.06 ns of skew in trials 1 and 1x) therefore does not reach the final layout.
+
+A1's route
+----------
+
+A1's script first routed only the nets whose pins changed, with every other signal net held as a special net with a copy of its wires, so that no other wire would move. Three attempts on a routed A0 did not end clean:
+
+- All other nets held: the router stopped at 21 violations (18 Metal2 shorts, 3 spacing) at spare and load pins that a held wire covers.
+- The held nets named in those violations released and routed again: the same 21 violations, since holding had taken their global-route guides and the router did not route them.
+- The 551 nets with a wire on Metal1 to Metal3 within 1 um of a cell of a changed net released and given new guides: 42 to 49 violations left after four to twelve iterations.
+
+The script therefore routes the changed nets as a repair does (``eco_route``), where the router may move other wires to make room. The cells stay exactly where they were, which sign-off's ``base_layers`` holds, but the fix is not confined to the changed nets' wires.

@@ -221,9 +221,11 @@ if {[llength $moves] == 0} {
 }
 
 # SPARES
-# Each gate takes the nearest free spare of its kind to the middle of the
-# pins that it meets in the base, or to the middle of all of them for a gate
-# inside the patch.
+# Every gate takes the nearest free spare of its kind to the middle of the
+# reload's loads, so that the patch stands in the fewest clusters there and
+# only the register outputs come from farther. Spares picked by each gate's
+# own pins spread the patch over five clusters and 450 um, and its weak
+# gates on those wires missed setup by 4.7 ns at the slow corner.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -267,34 +269,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set outside {}
-foreach gate $gates {
-  foreach input [lindex $gate 2] {
-    if {![string match gate:* $input]} {
-      lappend outside [pin_point [driver_of $input]]
-    }
-  }
-}
-foreach move $moves {
-  lappend outside [pin_point [lindex $move 0]]
-}
-set patch_middle [middle $outside]
+set home [middle [lmap move $moves {pin_point [lindex $move 0]}]]
 
 set chosen {}
 foreach gate $gates {
   lassign $gate name kind inputs
-  set points {}
-  foreach input $inputs {
-    if {![string match gate:* $input]} {
-      lappend points [pin_point [driver_of $input]]
-    }
-  }
-  foreach move $moves {
-    if {[lindex $move 1] eq $name} {
-      lappend points [pin_point [lindex $move 0]]
-    }
-  }
-  lassign [expr {[llength $points] > 0 ? [middle $points] : $patch_middle}] x y
+  lassign $home x y
   set best ""
   foreach inst [dict get $free $kind] {
     lassign [$inst getLocation] sx sy
