@@ -46,6 +46,7 @@ proc repair {root label} {
   estimate_parasitics -placement
   eco_read_extraction $root
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  buffer_macro_outputs
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(REPORTS_DIR)/5_4_eco_${label}_electrical.rpt
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \

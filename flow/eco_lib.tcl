@@ -221,3 +221,50 @@ proc eco_electrical {} {
   set_case_analysis 0 [get_ports test_mode]
   return $counts
 }
+
+# MACRO OUTPUTS
+# The resizer neither sizes a macro nor buffers a net that a macro drives,
+# so each macro output within 10% of its capacitance limit gets a buffer
+# beside it that drives the whole net. The kit's SRAM outputs all have a
+# limit of 64 fF; the design's limit is tightened to 90% of that to find
+# them, and restored. On the eighteenth run the router pushed index 0's
+# A_DOUT[4] to 65.5 fF, and after that was buffered, A_DOUT[38] to 64.03 fF.
+proc macro_outputs_near_limit {} {
+  set_max_capacitance [expr {0.9 * 0.064}] [current_design]
+  tee -quiet -variable text {report_check_types -max_capacitance -violators}
+  set_max_capacitance 1.0 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "pin $name of the capacitance report not found"
+    }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc buffer_macro_outputs {} {
+  global macro_buffers
+  if {![info exists macro_buffers]} {
+    set macro_buffers 0
+  }
+  foreach pin [macro_outputs_near_limit] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name macro_out_$macro_buffers -net_name macro_out_net_$macro_buffers
+    puts "Macro output [get_full_name $pin]: a buffer drives its net [get_full_name $net]"
+    incr macro_buffers
+  }
+}
