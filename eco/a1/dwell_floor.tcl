@@ -75,7 +75,9 @@ proc register_output {name} {
 # less than its dwell input, so it is fed max(STEP_DWELL, 16) in place of
 # STEP_DWELL. That value differs only in bits 0 to 4, as 16 below the floor
 # and STEP_DWELL above it, and the register's read-back keeps the value
-# written. The gates use the kinds that every spare cluster holds twice.
+# written. The gates use the kinds that every spare cluster holds twice, and
+# the spare buffer drives the floor's enable to the three clusters of the
+# outputs.
 set gates {}
 set sources {}
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -98,12 +100,13 @@ lappend gates [list none_4_11 sg13g2_nor2_1 {gate:any_4 gate:any_8}]
 lappend gates [list any_4_11 sg13g2_inv_1 {gate:none_4_11}]
 lappend gates [list below_16 sg13g2_nor2_1 {gate:any_4_11 gate:any_12}]
 lappend gates [list at_least_16 sg13g2_inv_1 {gate:below_16}]
+lappend gates [list at_least_16_drive sg13g2_buf_2 {gate:at_least_16}]
 for {set bit 0} {$bit < 4} {incr bit} {
-  lappend gates [list kept_$bit sg13g2_nand2_1 [list [dict get $sources $bit] gate:at_least_16]]
+  lappend gates [list kept_$bit sg13g2_nand2_1 [list [dict get $sources $bit] gate:at_least_16_drive]]
   lappend gates [list dwell_floor_$bit sg13g2_inv_1 [list gate:kept_$bit]]
 }
 lappend gates [list clear_4 sg13g2_inv_1 [list [dict get $sources 4]]]
-lappend gates [list dwell_floor_4 sg13g2_nand2_1 {gate:clear_4 gate:at_least_16}]
+lappend gates [list dwell_floor_4 sg13g2_nand2_1 {gate:clear_4 gate:at_least_16_drive}]
 
 # LOADS OF THE RELOAD
 # A load of a STEP_DWELL bit moves to the floored bit when everything that
@@ -221,11 +224,13 @@ if {[llength $moves] == 0} {
 }
 
 # SPARES
-# Every gate takes the nearest free spare of its kind to the middle of the
-# reload's loads, so that the patch stands in the fewest clusters there and
-# only the register outputs come from farther. Spares picked by each gate's
-# own pins spread the patch over five clusters and 450 um, and its weak
-# gates on those wires missed setup by 4.7 ns at the slow corner.
+# The patch is cut into groups that each fit one cluster, and each group
+# takes the free cluster nearest the middle of the reload's loads, outputs
+# first. A signal then crosses between clusters at most three times on its
+# way from a register to the reload. Spares picked gate by gate spread the
+# patch over five clusters and crossed between them up to eight times, and
+# the weak gates on those wires missed setup by 4.7 and 5.3 ns at the slow
+# corner.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -270,25 +275,79 @@ foreach inst [$block getInsts] {
 }
 
 set home [middle [lmap move $moves {pin_point [lindex $move 0]}]]
+set groups {
+  {kept_0 dwell_floor_0 kept_1 dwell_floor_1}
+  {kept_2 dwell_floor_2 kept_3 dwell_floor_3}
+  {clear_4 dwell_floor_4}
+  {none_4_11 any_4_11 below_16 at_least_16 at_least_16_drive}
+  {pair_4 pair_6 any_4}
+  {pair_8 pair_10 any_8 dwell_true_8}
+  {pair_12 pair_14 any_12}
+}
+set grouped [concat {*}$groups]
+foreach gate $gates {
+  if {[lindex $gate 0] ni $grouped} {
+    lappend groups [list [lindex $gate 0]]
+  }
+}
+set kind_of [dict create]
+foreach gate $gates {
+  dict set kind_of [lindex $gate 0] [lindex $gate 1]
+}
+
+proc cluster_of {inst} {
+  regexp {^(spare_c[0-9]+r[0-9]+)_} [$inst getName] -> cluster
+  return $cluster
+}
 
 set chosen {}
-foreach gate $gates {
-  lassign $gate name kind inputs
-  lassign $home x y
+lassign $home x y
+foreach group $groups {
+  set needed [dict create]
+  foreach name $group {
+    if {[dict exists $kind_of $name]} {
+      dict lappend needed [dict get $kind_of $name] $name
+    }
+  }
+  set clusters [dict create]
+  dict for {kind insts} $free {
+    foreach inst $insts {
+      dict lappend clusters [cluster_of $inst] $inst
+    }
+  }
   set best ""
-  foreach inst [dict get $free $kind] {
-    lassign [$inst getLocation] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+  dict for {cluster insts} $clusters {
+    set room 1
+    dict for {kind names} $needed {
+      if {[llength [lsearch -all -inline -exact [lmap inst $insts {[$inst getMaster] getName}] $kind]] < [llength $names]} {
+        set room 0
+      }
+    }
+    if {!$room} {
+      continue
+    }
+    lassign [[lindex $insts 0] getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $inst]
+      set best [list $distance $cluster $insts]
     }
   }
   if {$best eq ""} {
-    error "A1: no free spare $kind left"
+    error "A1: no free cluster holds the spares of $group"
   }
-  set inst [lindex $best 1]
-  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
-  dict set chosen $name $inst
+  dict for {kind names} $needed {
+    foreach name $names {
+      set inst ""
+      foreach candidate [lindex $best 2] {
+        if {[[$candidate getMaster] getName] eq $kind && [lsearch -exact [dict values $chosen] $candidate] < 0} {
+          set inst $candidate
+          break
+        }
+      }
+      dict set chosen $name $inst
+      dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+    }
+  }
 }
 
 # REWIRING
