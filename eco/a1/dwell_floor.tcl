@@ -190,6 +190,21 @@ for {set bit 0} {$bit < 5} {incr bit} {
       continue
     }
     set shared [$iterm getInst]
+
+    # An inverter of a low bit needs no copy: the patch's NAND of that bit
+    # and the floor enable already gives the inverted floored bit.
+    if {$bit < 4 && [string match sg13g2_inv_* [[$shared getMaster] getName]]} {
+      foreach load [[[$shared findITerm Y] getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT" && [reach_kind $load] == 1} {
+          lappend moves [list $load kept_$bit]
+        } elseif {[$load getIoType] eq "INPUT" && [reach_kind $load] == 2} {
+          error "A1: [[$load getInst] getName] behind [$shared getName] reaches the dwell counter and other flops"
+        }
+      }
+      incr kept
+      puts "STEP_DWELL\[$bit\]: [$shared getName] (an inverter) is shared, and its reload loads take the inverted floored bit"
+      continue
+    }
     set inputs {}
     foreach pin [$shared getITerms] {
       if {[$pin getIoType] eq "INPUT" && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
