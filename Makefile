@@ -309,6 +309,19 @@ spares_near:
 	@SPARES_AT="$(SPARES_AT)" SPARES_COUNT=$(SPARES_COUNT) SPARES_ODB=$(abspath $(if $(filter 6_final.odb,$(SPARES_ODB)),$(RESULTS)/6_final.odb,$(SPARES_ODB))) \
 		openroad -no_init -exit scripts/spares_near.tcl 2>&1 | grep -v "^OpenROAD\|^Features\|license"
 
+# SPARE MAP
+# The clusters over the floorplan as a picture, for example
+# make spare_map SPARES_ODB=<6_final.odb> SPARE_MAP=runs/spares_twentieth.png
+SPARE_MAP ?= $(WORK)/spares.png
+
+.PHONY: spare_map
+
+spare_map:
+	@mkdir -p $(WORK)
+	SPARES_ODB=$(abspath $(if $(filter 6_final.odb,$(SPARES_ODB)),$(RESULTS)/6_final.odb,$(SPARES_ODB))) SPARES_CSV=$(WORK)/spares.csv \
+		openroad -no_init -exit scripts/spare_map.tcl > /dev/null
+	$(PYTHON_EXE) scripts/spare_map.py $(WORK)/spares.csv $(SPARE_MAP)
+
 # CELL COUNT BY KIND
 # For example make cell_kinds KINDS_ODB=<6_final.odb>, with the synthesized
 # database beside it.

@@ -319,17 +319,17 @@ The plan for spare cells in the base (A0), the dwell floor as a metal-only fix (
      - Spare flops with a tied clock, kept off the chains, fail the floorplan check and the scan shift, stop the chain stitcher, and a fix that uses one adds a clock sink to a frozen tree.
      - Serious
      - Spare flops are scan flops on ``clk_core``, made after the reset ties and before the stitcher, and join the nearest cluster of ungated flops under the tree. D and reset are tied. A fix rewires only D and Q.
-     - ``make check_floorplan`` and ``make scan_shift`` on A0 and A1, ``make check_spares``, frozen ``clock_tree`` in A1's sign-off
+     - ``make check_floorplan`` and ``make scan_shift`` on A0 (3,569 flops with 35 spares), ``make check_spares``; A1's frozen ``clock_tree`` not yet run
    * - S2
      - A rewired net of the fix breaks an antenna rule, and the flow's ``repair_antennas`` adds diodes, or the ECO removes and replaces fill, and frozen ``base_layers`` fails.
      - Serious
      - Each cluster holds a spare diode. ``eco/a1/dwell_floor.tcl`` never calls ``repair_antennas`` or touches fill, mends an antenna with a spare diode, and stops on any changed cell.
-     - Sign-off ``antenna`` and ``frozen`` on A1
+     - The script's own check of every cell on A1's routed attempts; sign-off ``antenna`` and ``frozen`` on A1 not yet run
    * - S3
      - Revision B's configuration still points at A0's design description, synthesis and database, so ``equiv`` and ``rtl`` fail on the dwell counter and gate simulation never tests the floor.
      - Serious
      - Revision B's configuration takes A1's design description, A1's synthesis and ``[frozen]`` from A1's final database.
-     - Revision B's sign-off
+     - Revision B's sign-off, not yet run
    * - S4
      - A check of "at least 16 ``clk_core`` cycles between changes" at ``servo_speed_step`` fails on correct RTL, since the crossing shows a change at the fourth ``clk_servo`` edge, so port intervals of 120 ns follow core intervals of 133 ns.
      - Serious
@@ -339,12 +339,12 @@ The plan for spare cells in the base (A0), the dwell floor as a metal-only fix (
      - Judging the spare plan against the 0.6 ns limit at global route lets a 0.55 ns tree through, which routing took 0.07 to 0.13 ns worse on release 1.1.
      - Serious
      - Each trial was judged at global route against release 1.1's global-route figures, the trunk rule in a trial of its own, and the routed A0 against the specification.
-     - Run record "Spare cells and Revision A1", trials 1 to 7
+     - Run record "Spare cells and Revision A1", trials 1 to 6
    * - S6
      - One tie cell per cluster, as planned, drives the 23 tied pins of a cluster, against the kit's fanout limit of 8, which sign-off checks on every pin.
      - Serious
      - One tie cell for every eight tied pins, three to a cluster.
-     - Sign-off ``electrical`` fanout on A0
+     - Sign-off ``electrical`` fanout on A0, twentieth run
    * - S7
      - The specification's buffer manager section still said the RTL has no floor on ``STEP_DWELL``, which A1 contradicts (STEP_DWELL 1: the text allows the next change one cycle after a change, A1 makes it 16 cycles later).
      - Minor

@@ -123,7 +123,11 @@ The specification's 3% IR-drop limit per rail is the block's own share, from the
 Metal fixes
 -----------
 
-A0 carries 35 clusters of spare cells over its whole standard-cell area (specification, "Spare cells"), so that a fix found after the base layers are frozen can be made in metal only, as A1's dwell floor was. The next fix follows the same steps.
+A0 carries 35 clusters of spare cells over its whole standard-cell area (specification, "Spare cells"), so that a fix found after the base layers are frozen can be made in metal only, as A1's dwell floor is being made. Each cluster holds two inverters, two NAND2, two NOR2, an AND2 or OR2, an AOI21 or OAI21, a MUX2, an XOR2 or XNOR2, a ``buf_2``, a scan flop on ``clk_core`` and a chain, and an antenna diode, 455 cells in all with 105 tie cells. The picture (``make spare_map`` on the twentieth run's final layout) shows the clusters as black squares over the macros and the placed logic.
+
+.. image:: ../runs/spares_twentieth.png
+
+A spare gate is a cell of the kit's smallest size, and the clusters stand about 250 um apart, so a fix of several levels that crosses between clusters several times costs time. A1's floor, in series with the dwell counter's decrement, missed setup by 0.76 ns at the slow corner at its best (run record "Spare cells and Revision A1"). A fix should therefore stay in as few clusters as it can, next to the logic that it changes, and leave the existing paths in parallel where it can. The next fix follows the same steps.
 
 1. Write the fix as an RTL patch in ``eco/``, with its bench change, and synthesize the patched copy as ``make a1_synth`` does. Compare the synthesis with the base's by register (``make a1_changes`` runs ``scripts/changed_registers.tcl``), which lists the registers and named nets whose function may have changed.
 2. Find the free spares near the logic that changes, for example ``make spares_near SPARES_AT="1400 650" SPARES_ODB=build/a1/results/6_final.odb``, which lists them by kind and distance. A gate is free while its inputs are on its cluster's tie nets and its output is open.

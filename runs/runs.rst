@@ -308,5 +308,35 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0 router, no DRC marker
      - 448,551
      - 158 changed
+   * - Twentieth run, A0 with spare cells, global route of trials 1 to 6 (:doc:`spares_a1`)
+     - ``9b02303`` to ``1747932``
+     - global route, judged with the own clock report
+     - -0.12 to +0.09
+     - -0.14 to 0.00
+     - not reported
+     - 0
+     - not routed
+     - not reported
+     - 22,900 to 23,200
+   * - Twentieth run, A0 (:doc:`spares_a1`)
+     - ``cdf2de9``
+     - last repair, GDS, full sign-off in a clean clone
+     - @A0SETUP@
+     - 0 (sign-off)
+     - @A0HOLD@
+     - 0
+     - 0 router, @A0DRC@
+     - @A0AREA@
+     - @A0CELLS@
+   * - A1 on the twentieth run, attempts 1 to 3 (:doc:`spares_a1`)
+     - ``7b7ab64`` to ``7c789eb``
+     - metal-only ECO, routed and extracted, stopped on the setup miss
+     - -4.66 to -1.60 (extraction)
+     - not reported
+     - +0.04 (extraction, fast)
+     - 0
+     - 0 router
+     - no cell changed
+     - 25 to 26 spares used
 
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.

@@ -92,3 +92,32 @@ A1's script first routed only the nets whose pins changed, with every other sign
 - The 551 nets with a wire on Metal1 to Metal3 within 1 um of a cell of a changed net released and given new guides: 42 to 49 violations left after four to twelve iterations.
 
 The script therefore routes the changed nets as a repair does (``eco_route``), where the router may move other wires to make room. The cells stay exactly where they were, which sign-off's ``base_layers`` holds, but the fix is not confined to the changed nets' wires.
+
+A1's timing
+-----------
+
+Attempts 1 and 2 ran on A0's final database of commit ``8d5d618`` and attempts 3 and 4 on A0's routed database before its last repair, whose cells and nets are those that the fix meets. The patch sits in series with the dwell counter's reload logic, whose 16-bit decrement already took about 4.7 ns at the slow corner behind a register output of 1.0 ns (slack about +1.6 ns on A0). Its spare gates are the kit's smallest, and every hop between clusters is a wire of 200 to 500 um. The routed result's own extraction gave, on the path from ``STEP_DWELL[9]`` through the floor to ``dwell_count[8]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20
+
+   * - Attempt
+     - Spares chosen
+     - Setup, slow corner (ns)
+   * - 1
+     - Each gate the nearest spare of its kind to the pins that it meets (five clusters over 450 um)
+     - -4.66
+   * - 2
+     - Each gate the nearest spare of its kind to the middle of the reload's loads
+     - -5.29
+   * - 3
+     - Groups of gates that fit one cluster, outputs nearest the loads, the floor enable driven by the spare buffer
+     - -1.60
+   * - 4
+     - As attempt 3, with the reload loads of the shared inverter on the patch's NAND of bit 2, which is already the inverted floored bit, and no copy
+     - -0.76
+
+In attempt 3 the patch itself took 3.25 ns of the path (from 2.59 ns at the register output to 5.84 ns at the reload), of which 1.05 ns was the copy of a shared inverter of bit 2 in another cluster. Hold passed at every corner, and the routes ended with no violation after one round of spare diodes.
+
+After attempt 4 the patch takes 2.39 ns (from 2.53 ns at the register output to 4.91 ns), against a slack of about 1.6 ns on A0. The hop from the OR of the upper bits to the floor enable's cluster (0.65 ns behind a NAND2 on 0.071 pF) and the register output's own load (0.96 ns) are the largest parts. Not tried: a floor enable of four stages instead of six with the even squares' AND2, its cluster placed between the registers and the outputs, and a patch at the counter's data inputs, in parallel with the decrement instead of in series, which needs the counter's reload condition as a net. A1 is not built on the final A0, and neither its sign-off nor Revision B on it has run.

@@ -75,9 +75,10 @@ proc register_output {name} {
 # less than its dwell input, so it is fed max(STEP_DWELL, 16) in place of
 # STEP_DWELL. That value differs only in bits 0 to 4, as 16 below the floor
 # and STEP_DWELL above it, and the register's read-back keeps the value
-# written. The gates use the kinds that every spare cluster holds twice, and
-# the spare buffer drives the floor's enable to the three clusters of the
-# outputs.
+# written. The gates are mostly of the kinds that every spare cluster holds
+# twice, the OR of the upper bits takes four levels with an AND2 of an even
+# square, and the spare buffer drives the floor's enable to the three
+# clusters of the outputs.
 set gates {}
 set sources {}
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -95,11 +96,9 @@ foreach {name low high} {pair_4 4 5 pair_6 6 7 pair_8 8 9 pair_10 10 11 pair_12 
 }
 lappend gates [list any_4 sg13g2_nand2_1 {gate:pair_4 gate:pair_6}]
 lappend gates [list any_8 sg13g2_nand2_1 {gate:pair_8 gate:pair_10}]
-lappend gates [list any_12 sg13g2_nand2_1 {gate:pair_12 gate:pair_14}]
+lappend gates [list none_12 sg13g2_and2_1 {gate:pair_12 gate:pair_14}]
 lappend gates [list none_4_11 sg13g2_nor2_1 {gate:any_4 gate:any_8}]
-lappend gates [list any_4_11 sg13g2_inv_1 {gate:none_4_11}]
-lappend gates [list below_16 sg13g2_nor2_1 {gate:any_4_11 gate:any_12}]
-lappend gates [list at_least_16 sg13g2_inv_1 {gate:below_16}]
+lappend gates [list at_least_16 sg13g2_nand2_1 {gate:none_4_11 gate:none_12}]
 lappend gates [list at_least_16_drive sg13g2_buf_2 {gate:at_least_16}]
 for {set bit 0} {$bit < 4} {incr bit} {
   lappend gates [list kept_$bit sg13g2_nand2_1 [list [dict get $sources $bit] gate:at_least_16_drive]]
@@ -294,10 +293,10 @@ set groups {
   {kept_0 dwell_floor_0 kept_1 dwell_floor_1}
   {kept_2 dwell_floor_2 kept_3 dwell_floor_3}
   {clear_4 dwell_floor_4}
-  {none_4_11 any_4_11 below_16 at_least_16 at_least_16_drive}
   {pair_4 pair_6 any_4}
   {pair_8 pair_10 any_8 dwell_true_8}
-  {pair_12 pair_14 any_12}
+  {pair_12 pair_14 none_12}
+  {none_4_11 at_least_16 at_least_16_drive}
 }
 set grouped [concat {*}$groups]
 foreach gate $gates {
@@ -316,8 +315,13 @@ proc cluster_of {inst} {
 }
 
 set chosen {}
-lassign $home x y
 foreach group $groups {
+  # The floor enable's group goes between the groups that feed it and those
+  # that it drives.
+  lassign $home x y
+  if {"at_least_16" in $group} {
+    lassign [middle [lmap inst [dict values $chosen] {$inst getLocation}]] x y
+  }
   set needed [dict create]
   foreach name $group {
     if {[dict exists $kind_of $name]} {
