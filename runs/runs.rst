@@ -321,22 +321,22 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
    * - Twentieth run, A0 (:doc:`spares_a1`)
      - ``cdf2de9``
      - last repair, GDS, full sign-off in a clean clone
-     - @A0SETUP@
+     - +0.181 (sign-off)
      - 0 (sign-off)
-     - @A0HOLD@
+     - +0.051 (sign-off, fast)
      - 0
-     - 0 router, @A0DRC@
-     - @A0AREA@
-     - @A0CELLS@
-   * - A1 on the twentieth run, attempts 1 to 3 (:doc:`spares_a1`)
-     - ``7b7ab64`` to ``7c789eb``
+     - 0 router, no DRC marker
+     - 454,694
+     - 23,476
+   * - A1 on the twentieth run, attempts 1 to 5 (:doc:`spares_a1`)
+     - ``7b7ab64`` to ``3fc0e5d``
      - metal-only ECO, routed and extracted, stopped on the setup miss
-     - -4.66 to -1.60 (extraction)
+     - -4.66 to -0.76 (extraction)
      - not reported
      - +0.04 (extraction, fast)
      - 0
      - 0 router
      - no cell changed
-     - 25 to 26 spares used
+     - 25 to 26 spares and 1 to 4 spare diodes used
 
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.

@@ -2,20 +2,20 @@ name,figure,value
 kediri_dce,bench_cycles,29890
 kediri_dce,bench_flush_latency_max_cycles,22
 kediri_dce,bench_input_bytes_per_kcycle,999
-kediri_dce,cell_area_um2,447968
+kediri_dce,cell_area_um2,454694
 kediri_dce,core_area_um2,3.1244e+06
 kediri_dce,die_area_um2,3.26503e+06
 kediri_dce,die_aspect,2.00019
 kediri_dce,excepted_endpoints,38
 kediri_dce,exceptions,6
-kediri_dce,hold_slack_ns,0.050859
+kediri_dce,hold_slack_ns,0.050578
 kediri_dce,max_delays_ns,8
 kediri_dce,period_ns,8.333
-kediri_dce,power_mw,51.8448
-kediri_dce,setup_slack_ns,0.102073
+kediri_dce,power_mw,51.7653
+kediri_dce,setup_slack_ns,0.181007
 kediri_dce,synth_cells,14505
-kediri_dce,timed_endpoints,17719
-kediri_dce,wire_length_um,2.2361e+06
+kediri_dce,timed_endpoints,17779
+kediri_dce,wire_length_um,2.23606e+06
 kediri_dce-revb,bench_cycles,29890
 kediri_dce-revb,bench_flush_latency_max_cycles,22
 kediri_dce-revb,bench_input_bytes_per_kcycle,999

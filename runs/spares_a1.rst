@@ -117,7 +117,10 @@ Attempts 1 and 2 ran on A0's final database of commit ``8d5d618`` and attempts 3
    * - 4
      - As attempt 3, with the reload loads of the shared inverter on the patch's NAND of bit 2, which is already the inverted floored bit, and no copy
      - -0.76
+   * - 5
+     - As attempt 4, with the OR of the upper bits in four levels through an AND2 of an even square instead of six, and the floor enable's cluster nearest the middle of the clusters that feed it and that it drives
+     - -0.79
 
 In attempt 3 the patch itself took 3.25 ns of the path (from 2.59 ns at the register output to 5.84 ns at the reload), of which 1.05 ns was the copy of a shared inverter of bit 2 in another cluster. Hold passed at every corner, and the routes ended with no violation after one round of spare diodes.
 
-After attempt 4 the patch takes 2.39 ns (from 2.53 ns at the register output to 4.91 ns), against a slack of about 1.6 ns on A0. The hop from the OR of the upper bits to the floor enable's cluster (0.65 ns behind a NAND2 on 0.071 pF) and the register output's own load (0.96 ns) are the largest parts. Not tried: a floor enable of four stages instead of six with the even squares' AND2, its cluster placed between the registers and the outputs, and a patch at the counter's data inputs, in parallel with the decrement instead of in series, which needs the counter's reload condition as a net. A1 is not built on the final A0, and neither its sign-off nor Revision B on it has run.
+After attempt 4 the patch takes 2.39 ns (from 2.53 ns at the register output to 4.91 ns), against a slack of about 1.6 ns on A0. The hop from the OR of the upper bits to the floor enable's cluster (0.65 ns behind a NAND2 on 0.071 pF) and the register output's own load (0.96 ns) are the largest parts. Attempt 5 shortened the floor enable by two levels and moved its cluster, and gained nothing, since the hops between clusters stayed. Not tried: a patch at the counter's data inputs, in parallel with the decrement instead of in series, which needs the counter's reload condition as a net. A1 is not built on the final A0, and neither its sign-off nor Revision B on it has run.
