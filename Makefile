@@ -24,7 +24,7 @@ export VERILOG_FILES
 FLOW_FILES = flow/config.mk flow/estimates.tcl constraints/kediri_dce.sdc
 SYNTH_INPUTS = $(VERILOG_FILES) flow/synth.tcl $(FLOW_FILES)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/tapcell.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(FLOW_FILES)
-PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
+PLACE_INPUTS = flow/pins.tcl flow/post_global_place.tcl flow/spares.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/post_place.tcl $(FLOW_FILES)
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_lib.tcl flow/clock_trunk.tcl flow/clock_trim.tcl $(FLOW_FILES)
 GRT_INPUTS = flow/post_global_route.tcl $(FLOW_FILES)
 ROUTE_INPUTS = flow/pre_route.tcl flow/route_extract.tcl flow/route_repair.tcl scripts/scale_spef.py $(FLOW_FILES)
@@ -34,6 +34,19 @@ FINAL_INPUTS = $(FLOW_FILES)
 # A stage runs again only when the content of its inputs, the stamp of the
 # stage before it or the tools change. Dates play no part.
 TOOLS := $(shell (openroad -version; yosys -V) 2>/dev/null | sha256sum | cut -c1-16)
+# The same for a stage that runs a command of its own: name, stamps before
+# it, inputs, result file and command.
+define stamped
+	@mkdir -p $(STAMPS)
+	@for file in $(3); do [ -f $$file ] || { echo "$(1): $$file is missing"; exit 1; }; done
+	@key=$$(cat $(2) $(3) | sha256sum | cut -c1-32)-$(TOOLS); \
+	if [ -f $(4) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$key" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(STAMPS)/$(1) && $(5) && echo "$$key" > $(STAMPS)/$(1); \
+	fi
+endef
+
 define stage
 	@mkdir -p $(STAMPS)
 	@for file in $(3); do [ -f $$file ] || { echo "$(1): $$file is missing"; exit 1; }; done
@@ -251,26 +264,117 @@ test_check_layout: final
 		echo "check_gds_top_metal2: the check missed the damage"; exit 1; \
 	fi
 
+# SPARE CELLS CHECK
+# The spares of a layout held to the plan, by default on the final layout,
+# with the cluster names from the placed layout. Each cluster is made as a
+# block of about 20 by 15 um that legalization spreads. On the placed A0
+# layout the worst cell lay 38.5 um from its cluster's middle and every
+# middle inside its square, so the limits are 50 um and 20 um. The reach
+# bound is the placement rule's KD_SPARE_REACH plus the spread limit, since
+# the rule measures from the cluster's place at global placement.
+SPARES_ODB ?= 6_final.odb
+SPARES_PLAN_ODB ?= $(RESULTS)/3_place.odb
+SPARES_SPREAD ?= 50
+SPARES_SQUARE_MARGIN ?= 20
+SPARES_REACH ?= 400
+export SPARES_SPREAD SPARES_SQUARE_MARGIN SPARES_REACH SPARES_PLAN_ODB
+SPARES_BUILD = $(if $(filter 6_final.odb,$(SPARES_ODB)),final)
+CHECK_SPARES = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.tcl SPARES_ODB=$(SPARES_ODB)
+
+.PHONY: check_spares test_check_spares
+
+check_spares: $(SPARES_BUILD)
+	$(CHECK_SPARES) RUN_LOG_NAME_STEM=check_spares
+
+test_check_spares: $(SPARES_BUILD)
+	@for test in tests/cases/check_spares_*.tcl; do \
+		case=$$(basename $$test .tcl); \
+		$(CHECK_SPARES) RUN_LOG_NAME_STEM=$$case DAMAGE=$(CURDIR)/$$test > /dev/null 2>&1; \
+		if grep -q "^FAIL  $${case#check_spares_} " $(WORK)/logs/$$case.log \
+			&& grep -q "^check_spares on .* [1-9][0-9]* failed$$" $(WORK)/logs/$$case.log; then \
+			echo "$$case: fails as it should"; \
+		else \
+			echo "$$case: the check missed the damage"; exit 1; \
+		fi; \
+	done
+
+# FREE SPARES NEAR A POINT
+# For example make spares_near SPARES_AT="1400 650" SPARES_ODB=<6_final.odb>
+SPARES_AT ?= 0 0
+SPARES_COUNT ?= 30
+
+.PHONY: spares_near
+
+spares_near:
+	@SPARES_AT="$(SPARES_AT)" SPARES_COUNT=$(SPARES_COUNT) SPARES_ODB=$(abspath $(if $(filter 6_final.odb,$(SPARES_ODB)),$(RESULTS)/6_final.odb,$(SPARES_ODB))) \
+		openroad -no_init -exit scripts/spares_near.tcl 2>&1 | grep -v "^OpenROAD\|^Features\|license"
+
+# SPARE MAP
+# The clusters over the floorplan as a picture, for example
+# make spare_map SPARES_ODB=<6_final.odb> SPARE_MAP=runs/spares_twentieth.png
+SPARE_MAP ?= $(WORK)/spares.png
+
+.PHONY: spare_map
+
+spare_map:
+	@mkdir -p $(WORK)
+	SPARES_ODB=$(abspath $(if $(filter 6_final.odb,$(SPARES_ODB)),$(RESULTS)/6_final.odb,$(SPARES_ODB))) SPARES_CSV=$(WORK)/spares.csv \
+		openroad -no_init -exit scripts/spare_map.tcl > /dev/null
+	$(PYTHON_EXE) scripts/spare_map.py $(WORK)/spares.csv $(SPARE_MAP)
+
+# CELL COUNT BY KIND
+# For example make cell_kinds KINDS_ODB=<6_final.odb>, with the synthesized
+# database beside it.
+.PHONY: cell_kinds
+
+KINDS_ODB ?= 6_final.odb
+
+cell_kinds: $(if $(filter 6_final.odb,$(KINDS_ODB)),final)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/cell_kinds.tcl RUN_LOG_NAME_STEM=cell_kinds KINDS_ODB=$(KINDS_ODB)
+
 # SIGN-OFF
-# Builds every view to GDS, then runs the sign-off command in both modes and
-# the own checks on the final layout. RECORD=--record renews runs/signoff.csv.
+# Builds A0, A1 and Revision B to GDS, each once, and runs the sign-off
+# command and the own checks on each. A0's sign-off and checks start as soon
+# as A0 is built and run while A1 and Revision B build, and each stepping's
+# sign-off starts when its GDS exists. RECORD=--record renews
+# runs/signoff.csv.
 SIGNOFF_FULL ?= $(CURDIR)/build/signoff-full
+A1_ODB_BUILT = $(A1)/results/6_final.odb
+REVB_ODB_BUILT = $(REVB)/results/6_final.odb
 
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
-REVB_ODB_BUILT = $(CURDIR)/build/revb/results/6_final.odb
 SIGNOFF_CHECKS = check_layout test_check_layout clock_report test_clock_report scan_shift test_scan_shift \
-	fsm test_fsm xcheck test_xcheck xcheck_netlist test_xcheck_netlist views test_views
-REVB_CHECKS = "revb_signoff" "clock_compare REVB_ODB=$(REVB_ODB_BUILT)" "test_clock_compare" \
-	"scan_shift SCAN_ODB=$(REVB_ODB_BUILT)" "xcheck_netlist NETLIST=$(CURDIR)/build/revb/results/6_final.v" \
-	"views VIEW_RESULTS=$(CURDIR)/build/revb/results VIEW_SDC=$(CURDIR)/constraints/kediri_dce_revb.sdc VIEW_OUT=$(CURDIR)/build/views/revb"
+	fsm test_fsm xcheck test_xcheck xcheck_netlist test_xcheck_netlist views test_views \
+	check_spares test_check_spares cell_kinds
+A1_CHECKS = "a1_changes" "clock_report CLOCK_ODB=$(A1_ODB_BUILT)" "clock_compare REVB_ODB=$(A1_ODB_BUILT) CLOCK_COMPARE_REPORT=$(A1)/clock_compare.txt" \
+	"check_spares SPARES_ODB=$(A1_ODB_BUILT)" "scan_shift SCAN_ODB=$(A1_ODB_BUILT)" "xcheck_netlist NETLIST=$(A1)/results/6_final.v" \
+	"views VIEW_RESULTS=$(A1)/results VIEW_OUT=$(CURDIR)/build/views/a1" "dwell_floor_bench"
+REVB_CHECKS = "clock_compare REVB_ODB=$(REVB_ODB_BUILT)" "test_clock_compare" \
+	"scan_shift SCAN_ODB=$(REVB_ODB_BUILT)" "xcheck_netlist NETLIST=$(REVB)/results/6_final.v" \
+	"views VIEW_RESULTS=$(REVB)/results VIEW_SDC=$(CURDIR)/constraints/kediri_dce_revb.sdc VIEW_OUT=$(CURDIR)/build/views/revb"
+SIGNOFF_FAILED = $(CURDIR)/build/signoff-failed.txt
 
 signoff: final
-	@failed=""; \
-	signoff run signoff/kediri_dce.toml --out $(SIGNOFF_FULL) $(RECORD) || failed="$$failed signoff"; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	for check in $(REVB_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	@rm -f $(SIGNOFF_FAILED); mkdir -p build; pids=""; \
+	start() { name=$$1; shift; signoff run "$$@" $(RECORD) > build/$$name.signoff.log 2>&1 & pids="$$pids $$!:$$name"; }; \
+	checks() { for check in "$$@"; do $(MAKE) --no-print-directory $$check || echo "$${check%% *}" >> $(SIGNOFF_FAILED); done; }; \
+	start kediri_dce signoff/kediri_dce.toml --out $(SIGNOFF_FULL); \
+	checks $(SIGNOFF_CHECKS) > build/signoff-checks-a0.log 2>&1 & a0_checks=$$!; \
+	if $(MAKE) --no-print-directory a1_final; then \
+		start kediri_dce_a1 signoff/kediri_dce_a1.toml -D base=$(BASE_A0) --out $(CURDIR)/build/signoff-a1; \
+	else echo a1_final >> $(SIGNOFF_FAILED); fi; \
+	if $(MAKE) --no-print-directory revb_final; then \
+		start kediri_dce_revb signoff/kediri_dce_revb.toml -D base=$(BASE) --out $(CURDIR)/build/signoff-revb; \
+	else echo revb_final >> $(SIGNOFF_FAILED); fi; \
+	wait $$a0_checks; cat build/signoff-checks-a0.log; \
+	checks $(A1_CHECKS) $(REVB_CHECKS); \
+	for entry in $$pids; do \
+		wait $${entry%%:*} || echo "signoff $${entry##*:}" >> $(SIGNOFF_FAILED); \
+		tail -3 build/$${entry##*:}.signoff.log; \
+	done; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi; \
+	echo "signoff: every sign-off and own check passed"
 
 # FEED POINTS
 # Writes the feed points that the [power] table of the sign-off configuration
@@ -414,10 +518,90 @@ test_views:
 		fi; \
 	done
 
+# REVISION A1
+# The dwell floor in metal only, on the base's final database. A1's RTL,
+# bench and model are the base's with the patches of eco/a1 applied to a
+# copy in build/a1/source, which A1's design description names.
+A1 = $(CURDIR)/build/a1
+A1_SOURCE = $(A1)/source
+A1_PATCHES = eco/a1/rtl.patch eco/a1/bench.patch
+A1_SDC = $(CURDIR)/constraints/kediri_dce.sdc
+A1_VERILOG = $(addprefix $(A1_SOURCE)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+SOURCE_FILES = design.json $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+A1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(A1) \
+	RESULTS_DIR=$(A1)/results \
+	LOG_DIR=$(A1)/logs \
+	REPORTS_DIR=$(A1)/reports \
+	OBJECTS_DIR=$(A1)/objects
+A1_SYNTH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(A1)/synth \
+	RESULTS_DIR=$(A1)/synth/results \
+	LOG_DIR=$(A1)/synth/logs \
+	REPORTS_DIR=$(A1)/synth/reports \
+	OBJECTS_DIR=$(A1)/synth/objects \
+	VERILOG_FILES="$(A1_VERILOG)"
+A1_ECO_INPUTS = eco/a1/dwell_floor.tcl flow/eco_lib.tcl flow/extract.tcl flow/fastroute.tcl scripts/scale_spef.py $(A1_SDC) $(FLOW_FILES)
+
+.PHONY: a1 a1_source a1_synth a1_changes a1_eco a1_final a1_signoff dwell_floor_bench
+
+a1: a1_final
+
+a1_source:
+	$(call stamped,a1_source,,$(SOURCE_FILES) $(A1_PATCHES) eco/a1/design.py,$(A1_SOURCE)/design.json, \
+		rm -rf $(A1_SOURCE) && mkdir -p $(A1_SOURCE) && cp -r rtl tb model $(A1_SOURCE)/ \
+		&& for patch in $(A1_PATCHES); do patch -d $(A1_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done \
+		&& python3 eco/a1/design.py design.json build/a1/source > $(A1_SOURCE)/design.json)
+
+a1_synth: a1_source
+	$(call stamped,a1_synth,$(STAMPS)/a1_source,flow/synth.tcl $(FLOW_FILES),$(A1)/synth/results/1_2_yosys.v, \
+		$(A1_SYNTH_ORFS) do-yosys)
+
+# BASE_A0 names the database that A1 is made on, by default this checkout's
+# own, which it builds first.
+BASE_A0 ?= $(RESULTS)
+A1_BASE_BUILD = $(if $(filter $(abspath $(RESULTS)),$(abspath $(BASE_A0))),final)
+
+a1_eco: $(A1_BASE_BUILD) a1_synth
+	@for file in 6_final.odb 6_final.spef; do [ -f $(BASE_A0)/$$file ] || { echo "a1: $(BASE_A0)/$$file is missing"; exit 1; }; done
+	$(call stamped,a1_eco,$(if $(A1_BASE_BUILD),$(STAMPS)/final) $(STAMPS)/a1_synth,$(A1_ECO_INPUTS),$(A1)/results/5_route.odb, \
+		rm -rf $(A1)/results $(A1)/logs $(A1)/reports && mkdir -p $(A1)/results \
+		&& $(A1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/a1/dwell_floor.tcl RUN_LOG_NAME_STEM=a1 \
+			A1_BASE=$(abspath $(BASE_A0)) A1_SDC_FILE=$(A1_SDC) A1_REPORT=$(A1)/a1_changes.txt)
+
+a1_final: a1_eco
+	$(call stamped,a1_final,$(STAMPS)/a1_eco,$(FINAL_INPUTS),$(A1)/results/6_final.gds,$(A1_ORFS) do-finish do-gds)
+
+# A1's bench run of the dwell floor on A0's RTL, where it must fail, and on
+# A1's, where it must pass.
+dwell_floor_bench: a1_source
+	rm -rf $(A1)/a0_bench && mkdir -p $(A1)/a0_bench && cp -r rtl tb model $(A1)/a0_bench/
+	patch -d $(A1)/a0_bench -p1 --quiet --no-backup-if-mismatch < eco/a1/bench.patch
+	python3 scripts/dwell_floor_bench.py --design design.json --a0 $(A1)/a0_bench --a1 $(A1_SOURCE) --work $(A1)/dwell_floor_bench
+
+# Registers and named nets of the base's synthesis that A1's synthesis
+# does not match, from a pairwise proof of the two netlists by name.
+a1_changes: a1_synth synth
+	@mkdir -p $(A1)/changes
+	CHANGED_BEFORE=$(RESULTS)/1_2_yosys.v CHANGED_AFTER=$(A1)/synth/results/1_2_yosys.v CHANGED_TOP=kediri_dce \
+		CHANGED_MACROS="$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")" \
+		CHANGED_WORK=$(A1)/changes CHANGED_REPORT=$(A1)/changes/status.txt \
+		yosys -c scripts/changed_registers.tcl > $(A1)/changes/yosys.log 2>&1
+	@grep -q "^  Of those cells" $(A1)/changes/status.txt || { echo "a1_changes: the comparison did not finish"; exit 1; }
+	@grep "Of those cells" $(A1)/changes/status.txt
+	@sed -n 's/.*Unproven \$$equiv [^ ]* \\\(.*\)_gold .*/\1/p' $(A1)/changes/status.txt | tee $(A1)/changes/registers.txt
+
+a1_signoff: a1_final
+	signoff run signoff/kediri_dce_a1.toml -D base=$(BASE_A0) --out $(CURDIR)/build/signoff-a1 $(RECORD)
+
 # REVISION B
-# The ECO runs on the base's final database in BASE, by default this
-# checkout's own, which it builds first. Its results go to build/revb.
-BASE ?= $(RESULTS)
+# The ECO runs on A1's final database in BASE, by default this checkout's
+# own, which it builds first. Its results go to build/revb.
+BASE ?= $(A1)/results
 REVB = $(CURDIR)/build/revb
 REVB_SDC = $(CURDIR)/constraints/kediri_dce_revb.sdc
 REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -428,7 +612,8 @@ REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	LOG_DIR=$(REVB)/logs \
 	REPORTS_DIR=$(REVB)/reports \
 	OBJECTS_DIR=$(REVB)/objects
-REVB_BASE_BUILD = $(if $(filter $(abspath $(RESULTS)),$(abspath $(BASE))),final)
+REVB_BASE_BUILD = $(if $(filter $(abspath $(A1)/results),$(abspath $(BASE))),a1_final)
+REVB_INPUTS = eco/revb.tcl flow/eco_lib.tcl flow/extract.tcl flow/fastroute.tcl scripts/scale_spef.py $(REVB_SDC) $(FLOW_FILES)
 
 .PHONY: revb revb_eco revb_final revb_timing revb_signoff
 
@@ -437,12 +622,12 @@ revb: revb_final
 
 revb_eco: $(REVB_BASE_BUILD)
 	@for file in 6_final.odb 6_final.spef; do [ -f $(BASE)/$$file ] || { echo "revb: $(BASE)/$$file is missing"; exit 1; }; done
-	rm -rf $(REVB)
-	$(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl RUN_LOG_NAME_STEM=revb \
-		REVB_BASE=$(abspath $(BASE)) REVB_SDC_FILE=$(REVB_SDC) REVB_REPORT=$(REVB)/revb_cells.txt
+	$(call stamped,revb_eco,$(if $(REVB_BASE_BUILD),$(STAMPS)/a1_final),$(REVB_INPUTS),$(REVB)/results/5_route.odb, \
+		rm -rf $(REVB) && $(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl RUN_LOG_NAME_STEM=revb \
+			REVB_BASE=$(abspath $(BASE)) REVB_SDC_FILE=$(REVB_SDC) REVB_REPORT=$(REVB)/revb_cells.txt)
 
 revb_final: revb_eco
-	$(REVB_ORFS) do-finish do-gds
+	$(call stamped,revb_final,$(STAMPS)/revb_eco,$(FINAL_INPUTS),$(REVB)/results/6_final.gds,$(REVB_ORFS) do-finish do-gds)
 
 # Worst slack of the base and of the ECO, both with Revision B's constraints
 # and each with its own extracted parasitics.
@@ -454,7 +639,7 @@ revb_timing:
 		grep "^slack " $(REVB)/logs/revb_timing.log >> $(REVB)/revb_timing.txt || exit 1; \
 	done; cat $(REVB)/revb_timing.txt
 
-revb_signoff: revb
+revb_signoff: revb_final
 	signoff run signoff/kediri_dce_revb.toml -D base=$(BASE) --out $(CURDIR)/build/signoff-revb $(RECORD)
 
 # FOUR-STATE NETLIST CHECK

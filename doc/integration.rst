@@ -102,7 +102,7 @@ The host DMA engine and the formatter firmware must follow the rules of :doc:`in
 Servo controller
 ----------------
 
-The servo controller samples ``servo_speed_step`` and ``servo_status`` on ``clk_servo``, with a 9 ns output delay budget. The step changes by one step at a time, except after a core reset, when it goes straight to 0 with ``servo_status[0]`` low. This holds only while the host keeps ``STEP_DWELL`` at 16 or more, which the block doesn't enforce. With a smaller value the step on the port may skip values or lag behind. The status bits are levels, and a level shorter than one ``clk_servo`` cycle may not show.
+The servo controller samples ``servo_speed_step`` and ``servo_status`` on ``clk_servo``, with a 9 ns output delay budget. The step changes by one step at a time, except after a core reset, when it goes straight to 0 with ``servo_status[0]`` low. From A1 on, the block enforces this by a floor of 16 cycles on the dwell, and two changes are at least 113 ns apart. On A0 it holds only while the host keeps ``STEP_DWELL`` at 16 or more. With a smaller value the step on the port may skip values or lag behind. The status bits are levels, and a level shorter than one ``clk_servo`` cycle may not show.
 
 Test
 ----
@@ -119,3 +119,17 @@ The block's supply pins are the VDD and VSS straps on TopMetal1, 4 um wide with 
 The chip's TopMetal2 straps run east to west across the block. Each crossing of a chip strap with one of our TopMetal1 straps of the same net, the ring's included, takes a TopVia2 stack and is a feed point. We sign off static IR drop with one VDD and one VSS chip strap in every 150 um of the block's height, VDD and VSS alternating every 75 um and a VDD strap on the block's horizontal centre line. That gives nine VDD and eight VSS chip straps, with a feed point at every crossing. The chip must place its straps at least that densely.
 
 The specification's 3% IR-drop limit per rail is the block's own share, from the feed points down to the cells. The chip's drop from its pads to the feed points adds to it and must fit in the chip's own budget. Chip straps wider than 5 um that run side by side for more than 50 um over the block need 5 um between them, by the kit's rule TM2.bR. On the nineteenth run's routed layout, sign-off measured a static drop of 0.08% (1.02 mV) on VDD and 0.09% (1.10 mV) on VSS at 51.8 mW with these feed points.
+
+Metal fixes
+-----------
+
+A0 carries 35 clusters of spare cells over its whole standard-cell area (specification, "Spare cells"), so that a fix found after the base layers are frozen can be made in metal only, as A1's dwell floor is being made. Each cluster holds two inverters, two NAND2, two NOR2, an AND2 or OR2, an AOI21 or OAI21, a MUX2, an XOR2 or XNOR2, a ``buf_2``, a scan flop on ``clk_core`` and a chain, and an antenna diode, 455 cells in all with 105 tie cells. The picture (``make spare_map`` on the twentieth run's final layout) shows the clusters as black squares over the macros and the placed logic.
+
+.. image:: ../runs/spares_twentieth.png
+
+A spare gate is a cell of the kit's smallest size, and the clusters stand about 250 um apart, so a fix of several levels that crosses between clusters several times costs time. A1's floor, in series with the dwell counter's decrement, missed setup by 0.76 ns at the slow corner at its best (run record "Spare cells and Revision A1"). A fix should therefore stay in as few clusters as it can, next to the logic that it changes, and leave the existing paths in parallel where it can. The next fix follows the same steps.
+
+1. Write the fix as an RTL patch in ``eco/``, with its bench change, and synthesize the patched copy as ``make a1_synth`` does. Compare the synthesis with the base's by register (``make a1_changes`` runs ``scripts/changed_registers.tcl``), which lists the registers and named nets whose function may have changed.
+2. Find the free spares near the logic that changes, for example ``make spares_near SPARES_AT="1400 650" SPARES_ODB=build/a1/results/6_final.odb``, which lists them by kind and distance. A gate is free while its inputs are on its cluster's tie nets and its output is open.
+3. Write the script on the last stepping's final database as ``eco/a1/dwell_floor.tcl`` is written: the new logic as gates of the spare kinds, each on the nearest free spare, its ``dont_touch`` lifted for the rewiring and set again, the loads moved to the new nets. The procedures ``eco_hold`` and ``eco_release`` of ``flow/eco_lib.tcl`` route only the changed nets, with every other signal net held as a special net with a copy of its wires for the router's run, and an antenna on a changed net is mended by a spare diode, never by ``repair_antennas``. Fill is not touched.
+4. Prove it metal only: the script compares every cell, fill included, with the start and fails on any added, removed, moved, resized or turned cell, and reports the layers of the changed nets. Sign-off's ``[frozen]`` table keeps ``base_layers``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``ports`` against the start, with goals of no cell added, removed, resized or moved, and ``equiv`` proves the final netlist against the fix's synthesis. ``make clock_compare`` shows the clock tree identical, and ``make check_spares`` that every spare is still on its master and in its cluster, with the used ones listed.

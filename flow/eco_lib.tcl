@@ -63,11 +63,86 @@ proc eco_changed_nets {snapshot} {
   return $changed
 }
 
+# HELD NETS
+# The router rewrites every net that it reads. A net is held by making it a
+# special net with a copy of its wires for the router's run, with its own
+# wires detached and given back afterwards. The router then crashed writing
+# its access points over those of the routed database, so they are cleared
+# first.
+proc eco_hold {nets} {
+  set held {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set copy [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+          odb::dbSBox_create $copy [$box getTechVia] $x $y NONE
+        } else {
+          odb::dbSBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    $net setSpecial
+    $net clearGuides
+    $wire detach
+    lappend held [list $net $wire]
+  }
+  if {[llength $held] > 0} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+    }
+  }
+  return $held
+}
+
+proc eco_release {held} {
+  foreach entry $held {
+    lassign $entry net wire
+    foreach copy [$net getSWires] {
+      odb::dbSWire_destroy $copy
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "the router wrote wires on held net [$net getName]"
+    }
+    $wire attach $net
+  }
+}
+
 # Detailed routing. The router can stop on a pin of an untouched net that
 # finds no access point past the net's old wires (DRT-1231). Those nets lose
 # their wires too, and the router starts again, three times at most.
+# The trunk nets with their non-default rule routed only in the full detailed
+# route: in a repair the router left 17 of them open (DRT-0206). A trunk net
+# with its wires is held, and one that the repair changed is routed again at
+# default width.
 proc eco_route {label} {
   set block [ord::get_db_block]
+  set rule_nets {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      $net setNonDefaultRule NULL
+      puts "$label: [$net getName] is routed again at default width"
+    } else {
+      lappend rule_nets $net
+    }
+  }
+  set held [eco_hold $rule_nets]
   set route_log ""
   set arguments [list -output_drc $::env(REPORTS_DIR)/${label}_drc.rpt -output_maze $::env(RESULTS_DIR)/${label}_maze.log -verbose 1]
   if {[info exists ::env(OR_SEED)]} {
@@ -93,6 +168,7 @@ proc eco_route {label} {
     }
     global_route -end_incremental
   }
+  eco_release $held
 }
 
 # EXTRACTION
@@ -144,4 +220,51 @@ proc eco_electrical {} {
   set_max_transition 0.8 [current_design]
   set_case_analysis 0 [get_ports test_mode]
   return $counts
+}
+
+# MACRO OUTPUTS
+# The resizer neither sizes a macro nor buffers a net that a macro drives,
+# so each macro output within 10% of its capacitance limit gets a buffer
+# beside it that drives the whole net. The kit's SRAM outputs all have a
+# limit of 64 fF; the design's limit is tightened to 90% of that to find
+# them, and restored. On the eighteenth run the router pushed index 0's
+# A_DOUT[4] to 65.5 fF, and after that was buffered, A_DOUT[38] to 64.03 fF.
+proc macro_outputs_near_limit {} {
+  set_max_capacitance [expr {0.9 * 0.064}] [current_design]
+  tee -quiet -variable text {report_check_types -max_capacitance -violators}
+  set_max_capacitance 1.0 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "pin $name of the capacitance report not found"
+    }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc buffer_macro_outputs {} {
+  global macro_buffers
+  if {![info exists macro_buffers]} {
+    set macro_buffers 0
+  }
+  foreach pin [macro_outputs_near_limit] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name macro_out_$macro_buffers -net_name macro_out_net_$macro_buffers
+    puts "Macro output [get_full_name $pin]: a buffer drives its net [get_full_name $net]"
+    incr macro_buffers
+  }
 }

@@ -97,12 +97,18 @@ foreach entry [lsort -integer -index 0 $tree_buffers] {
   set inst [lindex $entry 1]
   set xs {}
   set ys {}
+  set dummies {}
   foreach sink [[[driver_of_inst $inst] getNet] getITerms] {
-    if {[$sink getIoType] eq "INPUT"} {
-      lassign [[$sink getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+    if {[$sink getIoType] ne "INPUT"} {
+      continue
     }
+    if {[string match clkload* [[$sink getInst] getName]]} {
+      lappend dummies [$sink getInst]
+      continue
+    }
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
   if {[llength $xs] == 0} {
     continue
@@ -111,6 +117,12 @@ foreach entry [lsort -integer -index 0 $tree_buffers] {
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   $inst setLocation $x $y
   incr moved
+
+  # The builder's dummy loads, which only balance a branch, may stand across
+  # a macro and drew the buffer onto it. They follow the buffer instead.
+  foreach dummy $dummies {
+    $dummy setLocation $x $y
+  }
 }
 detailed_placement
 puts "Tree buffers: $moved moved to the middle of their loads"
@@ -152,6 +164,17 @@ if {$::env(KD_CLOCK_TREE) eq "designed"} {
 # designed tree has its stages set by construction and is left as built.
 if {$::env(KD_CLOCK_TREE) eq "builder"} {
   source $::env(DESIGN_DIR)/clock_trim.tcl
+}
+
+# TRUNK RULE
+# The trunk carries every flop's clock over up to 2 mm, so its wires get
+# twice the width and spacing, for lower resistance and coupling.
+if {$::env(KD_CLOCK_TREE) eq "designed" && $::env(KD_TRUNK_NDR)} {
+  create_ndr -name kd_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+  foreach net $::kd_trunk_nets {
+    assign_ndr -ndr kd_trunk -net [$net getName]
+  }
+  puts "Trunk rule: [llength $::kd_trunk_nets] nets at twice the width and spacing"
 }
 
 # TIMING REPAIR
