@@ -52,7 +52,7 @@ A1's figures so far: the dwell floor run fails on A0's RTL and passes on A1's (`
 ## What is closed and what is open
 
 Closed:
-- the specification and interface (`doc/`), the reference model and decoder (`model/`), the RTL (`rtl/`), the self-checking bench (`tb/`), coverage and mutants with every survivor proven invisible at the ports (`make mutant_proofs`, six proofs with A1's survivor 96);
+- the specification and interface (`doc/`), the reference model and decoder (`model/`), the RTL (`rtl/`), the self-checking bench (`tb/`), coverage and mutants with every survivor proven invisible at the ports (`make mutant_proofs`, seven proofs, the last for A1's survivor 96);
 - the flow from synthesis to GDS with the designed clock tree and, new in A0, spare cells: 35 clusters of 13 cells (inverters, NAND2, NOR2, AND2 or OR2, AOI21 or OAI21, MUX2, XOR2 or XNOR2, a buffer, a scan flop and a diode) made after global placement, spare flops on `clk_core` and on the chains (`flow/spares.tcl`, `make check_spares`);
 - the clock tree's placement faults that the spares exposed: clock groups split where they cross a macro, no group of one flop, the builder's dummy loads kept off macros, SRAM heads aimed at 0.15 ns (trials 1 to 6 in `runs/spares_a1.rst`);
 - the dwell floor in the specification, A1's RTL and bench patches, the run that fails on A0 and passes on A1 (`make dwell_floor_bench`), the comparison of A0's and A1's synthesis by register (`make a1_changes`), and the metal fix procedure in `doc/integration.rst`.
