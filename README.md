@@ -18,34 +18,34 @@ Release 1.2 puts spare cells into the base, stepping A0, and makes the dwell flo
 
 ## Targets and results
 
-Figures of A0 come from the twentieth run (`runs/spares_a1.rst`), built by make in a clone of this repository from the RTL of `28110bb`, each stage rebuilt from its committed inputs when they changed, the last repair and final stage at `cdf2de9`; its sign-off and own checks ran there as `make signoff` runs them for A0 (`signoff run signoff/kediri_dce.toml --record`), recorded in `runs/signoff.csv`. Release 1.1's figures (nineteenth run, `100fd93`) are in brackets where they changed.
+Figures of A0 come from the twentieth run (`runs/spares_a1.rst`), built by make in a clone of this repository from the RTL of `28110bb`, each stage rebuilt from its committed inputs when they changed, the last repair and final stage at `cdf2de9`; its sign-off and own checks ran there as `make signoff` runs them for A0 (`signoff run signoff/kediri_dce.toml --record`), recorded in `runs/signoff.csv`. Release 1.1's figures (nineteenth run, `100fd93`) are in brackets where they changed. The layout of the twentieth run is that of commit `cdf2de9`; its sign-off and own checks ran at `0ffbf84`, which changes none of the flow's stage inputs. A1's figures below come from its bench runs (`make dwell_floor_bench` and `signoff run --only design,bench,coverage,mutants` on A1's design, `9ad29cc`) and from its five ECO attempts (`7b7ab64` to `3fc0e5d`, `runs/spares_a1.rst`).
 
 | target | specification | A0 measured | run, commit |
 |---|---|---|---|
-| input bytes per 1,000 cycles | at least 995 | 999 | sign-off bench, twentieth run |
-| flush latency, last beat to last word | at most 26 cycles | 22 | sign-off bench, twentieth run |
-| RTL lines and branches covered | 90% | 99.6% of lines, 98.5% of branches | sign-off coverage, twentieth run |
-| mutants caught | all and control bars | 27 of 30 (90%, bar 85), control 18 of 20 (90%, bar 70); the five survivors are proven invisible at the ports (`make mutant_proofs`) | sign-off mutants, twentieth run; `runs/mutants.rst` |
-| state machines return to idle, RTL and netlist | every machine | 4 of 4 at both levels | `make fsm`, twentieth run |
-| control outputs known after reset | no X | 0 unknown on the RTL and on the final netlist | `make xcheck`, `make xcheck_netlist`, twentieth run |
-| scan shift through every chain, final netlist | 8 chains | 8 pass (3,569 flops, 35 of them spares) | `make scan_shift`, twentieth run |
+| input bytes per 1,000 cycles | at least 995 | 999 | sign-off bench, twentieth run, `cdf2de9` |
+| flush latency, last beat to last word | at most 26 cycles | 22 | sign-off bench, twentieth run, `cdf2de9` |
+| RTL lines and branches covered | 90% | 99.6% of lines, 98.5% of branches | sign-off coverage, twentieth run, `cdf2de9` |
+| mutants caught | all and control bars | 27 of 30 (90%, bar 85), control 18 of 20 (90%, bar 70); the five survivors are proven invisible at the ports (`make mutant_proofs`) | sign-off mutants, twentieth run, `cdf2de9`; `runs/mutants.rst` |
+| state machines return to idle, RTL and netlist | every machine | 4 of 4 at both levels | `make fsm`, twentieth run, `cdf2de9` |
+| control outputs known after reset | no X | 0 unknown on the RTL and on the final netlist | `make xcheck`, `make xcheck_netlist`, twentieth run, `cdf2de9` |
+| scan shift through every chain, final netlist | 8 chains | 8 pass (3,569 flops, 35 of them spares) | `make scan_shift`, twentieth run, `cdf2de9` |
 | global-route overflow | 0 | 0 | twentieth run's global route (trial 6), `1747932` |
-| detailed-route violations | 0 | 0 | twentieth run |
-| utilization on the final layout | 53% | 53.9% (454,694 um2 of cells in 23,476 cells, 1,230,327 um2 of macros; 53.7% in release 1.1) | sign-off, twentieth run |
-| die area, aspect | 3.24 to 3.31 mm2, 1.98 to 2.02 | 3.265 mm2, 2.000 | sign-off goals, twentieth run |
-| clk_core insertion delay, slow corner | at most 3.0 ns | 1.960 ns routed (2.108) | `make clock_report`, twentieth run |
-| clk_core skew, every corner | at most 0.6 ns | 0.575 slow, 0.405 typical, 0.301 fast routed (0.582, 0.399, 0.284) | `make clock_report`, twentieth run |
-| SRAM clock pins ahead of their flops | 0 to 0.5 ns | missed: banks 2 and 3 trail their latest flops by up to 0.027 ns at the fast corner; every other pin and corner inside (pending) | `make clock_report`, twentieth run |
-| port-register clock arrival | at most 2.5 ns | 1.813 ns routed (1.997) | `make clock_report`, twentieth run |
-| clock pin slew, typical corner | at most 150 ps | 84 ps (0 of 3,569 register clock pins over; 92 ps) | sign-off clocks, twentieth run |
-| setup, every mode and corner | not negative | +0.181 ns (slow corner; +0.102) | sign-off slack, twentieth run |
-| hold, every mode and corner | not negative | +0.051 ns (fast) | sign-off slack, twentieth run |
-| slew and capacitance | Liberty's limits | pass at every corner; index 0 A_DOUT[15], which the route took to 78.7 fF, now has a buffer beside the macro | sign-off electrical, twentieth run |
-| IR drop per rail | at most 3% | 0.08% (0.90 mV; 0.09%) | sign-off ir, twentieth run |
-| power, sustained workload | reported | 51.8 mW, 16.4 mW of it in the clock network (51.8 and 16.6 mW) | sign-off power, twentieth run |
-| DRC (kit decks), LVS | no marker, clean | no marker (862 rules); LVS clean; router 0 | sign-off drc and lvs, twentieth run |
-| spare cells | about 1.5 to 2% of the placed cells, a cluster within a stated distance of every logic cell | 455 spares (1.9% of 23,476) in 35 clusters, 105 tie cells; on the final layout 99% of the 19,508 logic cells within 248 um of a cluster and the farthest at 354 um (350 um at global placement by the placement rule) | `flow/spares.tcl`, `make check_spares`, twentieth run |
-| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, none open; own checks pass except the two rows of `signoff/pending` | twentieth run |
+| detailed-route violations | 0 | 0 | twentieth run, `cdf2de9` |
+| utilization on the final layout | 53% | 53.9% (454,694 um2 of cells in 23,476 cells, 1,230,327 um2 of macros; 53.7% in release 1.1) | sign-off, twentieth run, `cdf2de9` |
+| die area, aspect | 3.24 to 3.31 mm2, 1.98 to 2.02 | 3.265 mm2, 2.000 | sign-off goals, twentieth run, `cdf2de9` |
+| clk_core insertion delay, slow corner | at most 3.0 ns | 1.960 ns routed (2.108) | `make clock_report`, twentieth run, `cdf2de9` |
+| clk_core skew, every corner | at most 0.6 ns | 0.575 slow, 0.405 typical, 0.301 fast routed (0.582, 0.399, 0.284) | `make clock_report`, twentieth run, `cdf2de9` |
+| SRAM clock pins ahead of their flops | 0 to 0.5 ns | missed: banks 2 and 3 trail their latest flops by up to 0.027 ns at the fast corner; every other pin and corner inside (pending) | `make clock_report`, twentieth run, `cdf2de9` |
+| port-register clock arrival | at most 2.5 ns | 1.813 ns routed (1.997) | `make clock_report`, twentieth run, `cdf2de9` |
+| clock pin slew, typical corner | at most 150 ps | 84 ps (0 of 3,569 register clock pins over; 92 ps) | sign-off clocks, twentieth run, `cdf2de9` |
+| setup, every mode and corner | not negative | +0.181 ns (slow corner; +0.102) | sign-off slack, twentieth run, `cdf2de9` |
+| hold, every mode and corner | not negative | +0.051 ns (fast) | sign-off slack, twentieth run, `cdf2de9` |
+| slew and capacitance | Liberty's limits | pass at every corner; index 0 A_DOUT[15], which the route took to 78.7 fF, now has a buffer beside the macro | sign-off electrical, twentieth run, `cdf2de9` |
+| IR drop per rail | at most 3% | 0.08% (0.90 mV; 0.09%) | sign-off ir, twentieth run, `cdf2de9` |
+| power, sustained workload | reported | 51.8 mW, 16.4 mW of it in the clock network (51.8 and 16.6 mW) | sign-off power, twentieth run, `cdf2de9` |
+| DRC (kit decks), LVS | no marker, clean | no marker (862 rules); LVS clean; router 0 | sign-off drc and lvs, twentieth run, `cdf2de9` |
+| spare cells | about 1.5 to 2% of the placed cells, a cluster within a stated distance of every logic cell | 455 spares (1.9% of 23,476) in 35 clusters, 105 tie cells; on the final layout 99% of the 19,508 logic cells within 248 um of a cluster and the farthest at 354 um (350 um at global placement by the placement rule) | `flow/spares.tcl`, `make check_spares`, twentieth run, `cdf2de9` |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, none open; own checks pass except the two rows of `signoff/pending` | twentieth run, `cdf2de9` |
 
 A1's figures so far: the dwell floor run fails on A0's RTL and passes on A1's (`make dwell_floor_bench`: 282 step changes under the floor, A0 stopped at 60 ns between changes against 113 ns); A1's bench, coverage and mutants pass their bars (lines 99.55%, branches 98.72%, mutants 27 of 30 and control 17 of 20, the new survivor 96 proven invisible). The metal-only ECO builds the floor from 25 spare cells with no cell added, removed, moved or resized. Its best routed result misses setup by 0.76 ns at the slow corner, in series with the dwell counter's decrement (five attempts in `runs/spares_a1.rst`), so A1 has no final database yet, and its sign-off, Revision B on it, the release bars and one `make signoff` over the three steppings have not run.
 
