@@ -71,17 +71,24 @@ proc register_output {name} {
 
 # THE FIX
 # From the specification's speed step section: a STEP_DWELL below 16 acts
-# as 16 for the dwell counter. The reload logic of the base computes one
-# less than its dwell input, so it is fed max(STEP_DWELL, 16) in place of
-# STEP_DWELL. That value differs only in bits 0 to 4, as 16 below the floor
-# and STEP_DWELL above it, and the register's read-back keeps the value
-# written. The gates are mostly of the kinds that every spare cluster holds
-# twice, the OR of the upper bits takes four levels with an AND2 of an even
-# square, and the spare buffer drives the floor's enable to the three
-# clusters of the outputs.
+# as 16 for the dwell counter. The base reloads the counter with
+# STEP_DWELL - 1 (0 for a STEP_DWELL of 0), so below 16 its reload is
+# already 0 in bits 4 to 15, and the floor's reload of 15 differs from it
+# only in bits 0 to 3, which must read 1. The patch therefore sits at the
+# D inputs of dwell_count[0..3], in parallel with the base's logic:
+#
+#   D'[i] = D[i] | (step_change & STEP_DWELL < 16)       i = 0 .. 3
+#
+# and the register's read-back keeps the value written. An earlier form of
+# the patch fed max(STEP_DWELL, 16) into the base's reload subtractor and
+# put the spare gates in series with its borrow chain; it missed setup by
+# 0.76 ns at best (run record "Spare cells and Revision A1"). Here the
+# compare of the upper bits has the whole cycle from the STEP_DWELL
+# registers, and only two gates follow step_change, which reaches the
+# counter's low bits with 2.8 ns to spare on A0.
 set gates {}
 set sources {}
-for {set bit 0} {$bit < 16} {incr bit} {
+for {set bit 4} {$bit < 16} {incr bit} {
   lassign [register_output "step_dwell\\\[$bit\\\]"] net inverted flop
   if {$inverted} {
     lappend gates [list dwell_true_$bit sg13g2_inv_1 [list $net]]
@@ -89,171 +96,131 @@ for {set bit 0} {$bit < 16} {incr bit} {
   } else {
     dict set sources $bit $net
   }
-  dict set flops $bit $flop
 }
+# The upper bits are all 0: six NOR2 of pairs, three NAND2 and a NOR2 of
+# two of those, and the last NAND2 through an inverter into a NOR2.
 foreach {name low high} {pair_4 4 5 pair_6 6 7 pair_8 8 9 pair_10 10 11 pair_12 12 13 pair_14 14 15} {
   lappend gates [list $name sg13g2_nor2_1 [list [dict get $sources $low] [dict get $sources $high]]]
 }
 lappend gates [list any_4 sg13g2_nand2_1 {gate:pair_4 gate:pair_6}]
 lappend gates [list any_8 sg13g2_nand2_1 {gate:pair_8 gate:pair_10}]
-lappend gates [list none_12 sg13g2_and2_1 {gate:pair_12 gate:pair_14}]
+lappend gates [list any_12 sg13g2_nand2_1 {gate:pair_12 gate:pair_14}]
 lappend gates [list none_4_11 sg13g2_nor2_1 {gate:any_4 gate:any_8}]
-lappend gates [list at_least_16 sg13g2_nand2_1 {gate:none_4_11 gate:none_12}]
-lappend gates [list at_least_16_drive sg13g2_buf_2 {gate:at_least_16}]
+lappend gates [list some_4_11 sg13g2_inv_1 {gate:none_4_11}]
+lappend gates [list below_16 sg13g2_nor2_1 {gate:some_4_11 gate:any_12}]
+
+# step_change is the counter's reload select. In the base's netlist it is
+# the output of the NOR2 that joins dwell_over and the wish to step, which
+# feeds the select of every counter bit; the script finds it as the net
+# that drives the o21ai at each low bit's D input through at most two
+# levels of buffers and inverters, and checks that it is one net.
+proc register_inst {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "${name}\$_" [$inst getName]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "A1: [llength $found] flops named $name"
+  }
+  return [lindex $found 0]
+}
+
+set counter_d {}
 for {set bit 0} {$bit < 4} {incr bit} {
-  lappend gates [list kept_$bit sg13g2_nand2_1 [list [dict get $sources $bit] gate:at_least_16_drive]]
-  lappend gates [list dwell_floor_$bit sg13g2_inv_1 [list gate:kept_$bit]]
-}
-lappend gates [list clear_4 sg13g2_inv_1 [list [dict get $sources 4]]]
-lappend gates [list dwell_floor_4 sg13g2_nand2_1 {gate:clear_4 gate:at_least_16_drive}]
-
-# LOADS OF THE RELOAD
-# A load of a STEP_DWELL bit moves to the floored bit when everything that
-# it reaches through logic is a dwell counter flop. A load that reaches
-# those flops and others as well would need a copy of its logic, and stops
-# the script.
-proc cone_flops {iterm} {
-  set flops {}
-  set seen {}
-  set queue [list [$iterm getInst]]
-  while {[llength $queue] > 0} {
-    set inst [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$inst getName]]} {
-      continue
-    }
-    dict set seen [$inst getName] 1
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
-      dict set flops [$inst getName] 1
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      if {[llength [[$output getNet] getBTerms]] > 0} {
-        dict set flops port 1
-      }
-      foreach next [[$output getNet] getITerms] {
-        if {[$next getIoType] eq "INPUT"} {
-          lappend queue [$next getInst]
-        }
-      }
-    }
+  set flop [register_inst "u_buffer_manager.dwell_count\\\[$bit\\\]"]
+  # The counter resets to 0, so its flops hold the true value.
+  if {![regexp {\$_DFF_PN0_$} [$flop getName]]} {
+    error "A1: [$flop getName] is not a plain reset-to-0 flop"
   }
-  return [dict keys $flops]
+  dict set counter_d $bit [$flop findITerm D]
 }
 
-proc leaf_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend loads {*}[leaf_loads [[$inst findITerm X] getNet]]
-    } else {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# 0 for a load that reaches no dwell counter flop, 1 for one that reaches
-# only those, 2 for both.
-proc reach_kind {iterm} {
-  set reached [cone_flops $iterm]
-  set counters [lsearch -all -inline $reached {u_buffer_manager.dwell_count*}]
-  if {[llength $counters] == 0} {
-    return 0
-  }
-  return [expr {[llength $counters] == [llength $reached] ? 1 : 2}]
-}
-
-# A load that reaches both, such as an inverter shared by the reload and
-# the read-back, gets a copy in a spare of its own kind, which takes the
-# floored bit and drives the loads on the counter side.
-set moves {}
-for {set bit 0} {$bit < 5} {incr bit} {
-  set kept 0
-  foreach iterm [leaf_loads [dict get $sources $bit]] {
-    set kind [reach_kind $iterm]
-    if {$kind == 0} {
-      incr kept
-      continue
-    }
-    if {$kind == 1} {
-      lappend moves [list $iterm dwell_floor_$bit]
-      continue
-    }
-    set shared [$iterm getInst]
-
-    # An inverter of a low bit needs no copy: the patch's NAND of that bit
-    # and the floor enable already gives the inverted floored bit.
-    if {$bit < 4 && [string match sg13g2_inv_* [[$shared getMaster] getName]]} {
-      foreach load [[[$shared findITerm Y] getNet] getITerms] {
-        if {[$load getIoType] eq "INPUT" && [reach_kind $load] == 1} {
-          lappend moves [list $load kept_$bit]
-        } elseif {[$load getIoType] eq "INPUT" && [reach_kind $load] == 2} {
-          error "A1: [[$load getInst] getName] behind [$shared getName] reaches the dwell counter and other flops"
-        }
-      }
-      incr kept
-      puts "STEP_DWELL\[$bit\]: [$shared getName] (an inverter) is shared, and its reload loads take the inverted floored bit"
-      continue
-    }
-    set inputs {}
-    foreach pin [$shared getITerms] {
-      if {[$pin getIoType] eq "INPUT" && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
-        lappend inputs [list [[$pin getMTerm] getName] [expr {$pin eq $iterm ? "gate:dwell_floor_$bit" : [$pin getNet]}]]
-      }
-    }
-    set copy copy_[string trim [$shared getName] _]
-    lappend gates [list $copy [[$shared getMaster] getName] [lmap input [lsort -index 0 $inputs] {lindex $input 1}]]
-    foreach output [$shared getITerms] {
-      if {[$output getIoType] ne "OUTPUT"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        if {[$load getIoType] ne "INPUT"} {
-          continue
-        }
-        set load_kind [reach_kind $load]
-        if {$load_kind == 1} {
-          lappend moves [list $load $copy]
-        } elseif {$load_kind == 2} {
-          error "A1: [[$load getInst] getName] behind [$shared getName] reaches the dwell counter and other flops"
-        }
-      }
-    }
-    incr kept
-    puts "STEP_DWELL\[$bit\]: [$shared getName] ([[$shared getMaster] getName]) is shared and gets a copy"
-  }
-  puts "STEP_DWELL\[$bit\]: [llength [lsearch -all -index 1 $moves dwell_floor_$bit]] loads to the floored bit, $kept kept"
-}
-if {[llength $moves] == 0} {
-  error "A1: no load of STEP_DWELL reaches the dwell counter"
-}
-
-# SPARES
-# The patch is cut into groups that each fit one cluster, and each group
-# takes the free cluster nearest the middle of the reload's loads, outputs
-# first. A signal then crosses between clusters at most three times on its
-# way from a register to the reload. Spares picked gate by gate spread the
-# patch over five clusters and crossed between them up to eight times, and
-# the weak gates on those wires missed setup by 4.7 and 5.3 ns at the slow
-# corner.
-proc driver_of {net} {
+proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
       return $iterm
     }
   }
-  error "A1: net [$net getName] has no driving cell"
+  return ""
 }
 
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Each low bit's D comes from an o21ai whose B1 side is the decrement,
+# enabled by the inverted select. The nets into that side's gate that all
+# four bits share are the inverted select.
+set shared ""
+dict for {bit d} $counter_d {
+  set head [[driver_iterm [$d getNet]] getInst]
+  if {![string match sg13g2_o21ai_* [[$head getMaster] getName]]} {
+    error "A1: dwell_count\[$bit\]/D is driven by [[$head getMaster] getName], not the o21ai of the base's reload"
+  }
+  set side [[driver_iterm [[$head findITerm B1] getNet]] getInst]
+  set nets [lsort [lmap net [input_nets $side] {$net getName}]]
+  set shared [expr {$bit == 0 ? $nets : [lmap net $shared {expr {$net in $nets ? $net : [continue]}}]}]
+}
+if {[llength $shared] != 1} {
+  error "A1: the low bits' decrement sides share [llength $shared] nets ($shared), not one select"
+}
+
+# Walking back through buffers and inverters, the first net at an even
+# number of inversions above the inverted select is step_change; the
+# strongest of those (the one nearest the select, a buffer's output) drives
+# the patch.
+set net [$block findNet [lindex $shared 0]]
+set parity 1
+set step_change ""
+while {1} {
+  set driver [driver_iterm $net]
+  if {$driver eq ""} {
+    break
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {$parity == 0 && $step_change eq ""} {
+    set step_change $net
+  }
+  if {[string match sg13g2_inv_* $master]} {
+    set parity [expr {1 - $parity}]
+  } elseif {![string match sg13g2_buf_* $master]} {
+    break
+  }
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+if {$step_change eq ""} {
+  error "A1: no true-polarity copy of the counter's reload select above [lindex $shared 0]"
+}
+puts "A1: step_change is [$step_change getName], above the inverted select [lindex $shared 0]"
+
+lappend gates [list reload_floor_n sg13g2_nand2_1 [list $step_change gate:below_16]]
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend gates [list base_d_n_$bit sg13g2_inv_1 [list [[dict get $counter_d $bit] getNet]]]
+  lappend gates [list dwell_floor_$bit sg13g2_nand2_1 [list gate:base_d_n_$bit gate:reload_floor_n]]
+}
+
+# The counter flops' D inputs move to the patched bits.
+set moves {}
+dict for {bit d} $counter_d {
+  lappend moves [list $d dwell_floor_$bit]
+}
+
+# SPARES
+# The patch is cut into groups that each fit one cluster, and each group
+# takes the free cluster nearest the middle of the counter's low bit flops,
+# outputs first. step_change then crosses between clusters twice on its way
+# to the counter. (In the earlier form of the patch, spares picked gate by
+# gate spread it over five clusters and crossed between them up to eight
+# times, and the weak gates on those wires missed setup by 4.7 and 5.3 ns
+# at the slow corner.)
 proc pin_point {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -290,14 +257,23 @@ foreach inst [$block getInsts] {
 
 set home [middle [lmap move $moves {pin_point [lindex $move 0]}]]
 set groups {
-  {kept_0 dwell_floor_0 kept_1 dwell_floor_1}
-  {kept_2 dwell_floor_2 kept_3 dwell_floor_3}
-  {clear_4 dwell_floor_4}
+  {base_d_n_0 dwell_floor_0 base_d_n_1 dwell_floor_1}
+  {base_d_n_2 dwell_floor_2 base_d_n_3 dwell_floor_3}
+  {reload_floor_n below_16 some_4_11 none_4_11}
   {pair_4 pair_6 any_4}
-  {pair_8 pair_10 any_8 dwell_true_8}
-  {pair_12 pair_14 none_12}
-  {none_4_11 at_least_16 at_least_16_drive}
+  {pair_8 pair_10 any_8}
+  {pair_12 pair_14 any_12}
 }
+# A register that synthesis holds inverted gets its inverter in its pair's
+# group.
+set groups [lmap group $groups {
+  foreach gate $gates {
+    if {[regexp {^dwell_true_([0-9]+)$} [lindex $gate 0] -> bit] && "pair_[expr {$bit & ~1}]" in $group} {
+      lappend group [lindex $gate 0]
+    }
+  }
+  set group
+}]
 set grouped [concat {*}$groups]
 foreach gate $gates {
   if {[lindex $gate 0] ni $grouped} {
@@ -319,9 +295,6 @@ foreach group $groups {
   # The floor enable's group goes between the groups that feed it and those
   # that it drives.
   lassign $home x y
-  if {"at_least_16" in $group} {
-    lassign [middle [lmap inst [dict values $chosen] {$inst getLocation}]] x y
-  }
   set needed [dict create]
   foreach name $group {
     if {[dict exists $kind_of $name]} {
@@ -371,7 +344,8 @@ foreach group $groups {
 
 # REWIRING
 # Only connections change: a spare input leaves its tie for a signal, its
-# output gets a new net, and the reload's loads move to the floored bits.
+# output gets a new net, and the counter's low bit D inputs move to the
+# patched bits.
 
 global_route -start_incremental
 set touched {}
@@ -532,7 +506,7 @@ foreach corner {slow typ fast} {
       continue
     }
     set path [lindex $paths 0]
-    set slack [expr {[get_property $path slack] * 1e9}]
+    set slack [get_property $path slack]
     lappend timing_lines [format "%-5s %-5s %7.3f ns  %s to %s" $corner $name $slack \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     if {$slack < 0} {
@@ -555,7 +529,7 @@ foreach gate $gates {
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [lmap input $inputs {expr {[string match gate:* $input] ? [string range $input 5 end] : [$input getName]}}]]
 }
 puts $report ""
-puts $report "Loads moved to the floored bits: [llength $moves]"
+puts $report "Pins moved to the patched bits: [llength $moves]"
 foreach move $moves {
   lassign $move iterm name
   puts $report "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to $name"
