@@ -120,7 +120,12 @@ Attempts 1 and 2 ran on A0's final database of commit ``8d5d618`` and attempts 3
    * - 5
      - As attempt 4, with the OR of the upper bits in four levels through an AND2 of an even square instead of six, and the floor enable's cluster nearest the middle of the clusters that feed it and that it drives
      - -0.79
+   * - 6
+     - The patch moved from the reload's inputs to the counter's D inputs of bits 0 to 3, in parallel with A0's reload logic: D' = D | (``step_change`` & ``STEP_DWELL`` < 16), 22 spares in six clusters (A0's final database of the twentieth run, commit ``4663d83``)
+     - +1.60
 
 In attempt 3 the patch itself took 3.25 ns of the path (from 2.59 ns at the register output to 5.84 ns at the reload), of which 1.05 ns was the copy of a shared inverter of bit 2 in another cluster. Hold passed at every corner, and the routes ended with no violation after one round of spare diodes.
 
-After attempt 4 the patch takes 2.39 ns (from 2.53 ns at the register output to 4.91 ns), against a slack of about 1.6 ns on A0. The hop from the OR of the upper bits to the floor enable's cluster (0.65 ns behind a NAND2 on 0.071 pF) and the register output's own load (0.96 ns) are the largest parts. Attempt 5 shortened the floor enable by two levels and moved its cluster, and gained nothing, since the hops between clusters stayed. Not tried: a patch at the counter's data inputs, in parallel with the decrement instead of in series, which needs the counter's reload condition as a net. A1 is not built on the final A0, and neither its sign-off nor Revision B on it has run.
+After attempt 4 the patch takes 2.39 ns (from 2.53 ns at the register output to 4.91 ns), against a slack of about 1.6 ns on A0. The hop from the OR of the upper bits to the floor enable's cluster (0.65 ns behind a NAND2 on 0.071 pF) and the register output's own load (0.96 ns) are the largest parts. Attempt 5 shortened the floor enable by two levels and moved its cluster, and gained nothing, since the hops between clusters stayed. Attempt 6 follows from these figures: below the floor, A0's reload of ``STEP_DWELL`` - 1 (0 for 0) is already 0 in bits 4 to 15, so the floor's reload of 15 needs only bits 0 to 3 forced to 1 while the counter reloads. The patch then sits at the D inputs of ``dwell_count[0..3]`` and leaves the decrement's path as it was. Its condition needs the counter's reload select as a net: the script finds it as the net shared by the decrement side of each low bit's D logic (``net229``, the inverted select) and walks back through its inverter to the true copy (``net255``, a ``buf_8`` output, which stands for ``step_change``). The compare of bits 4 to 15 has the whole cycle from the ``STEP_DWELL`` registers, and only two spare NAND2 follow ``step_change``, which reaches the low bits with 2.80 ns to spare on A0 (slow corner, A0's final extraction).
+
+On the routed result's own extraction, the worst path through the patched bits has +1.60 ns at the slow corner, and the worst hold +0.38 ns at the fast corner; the whole design's setup (+0.181 ns slow) and hold (+0.051 ns fast) are A0's. On the path from ``step_change``, the NAND2 of the floor condition drives the four low bits' NAND2 in two clusters (0.110 pF, 1.02 ns slew, 0.87 ns) and the bit's NAND2 takes 0.75 ns, for +1.87 ns at ``dwell_count[2]``. Two ``STEP_DWELL`` nets to the compare broke the antenna ratio and took spare diodes (``step_dwell[4]``, and ``step_dwell[6]`` twice), then routed clean.

@@ -26,6 +26,22 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
+# A signature of each signal net's wire (its length and number of
+# entries), to count the other nets whose wires the router moved.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return [list [$wire length] [$wire count]]
+}
+set wires_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set wires_before [$net getName] [wire_signature $net]
+  }
+}
+
 proc wire_layers {net} {
   set layers {}
   set wire [$net getWire]
@@ -82,38 +98,53 @@ proc register_output {name} {
 # and the register's read-back keeps the value written. An earlier form of
 # the patch fed max(STEP_DWELL, 16) into the base's reload subtractor and
 # put the spare gates in series with its borrow chain; it missed setup by
-# 0.76 ns at best (run record "Spare cells and Revision A1"). Here the
-# compare of the upper bits has the whole cycle from the STEP_DWELL
-# registers, and only two gates follow step_change, which reaches the
-# counter's low bits with 2.8 ns to spare on A0.
-set gates {}
-set sources {}
-for {set bit 4} {$bit < 16} {incr bit} {
-  lassign [register_output "step_dwell\\\[$bit\\\]"] net inverted flop
-  if {$inverted} {
-    lappend gates [list dwell_true_$bit sg13g2_inv_1 [list $net]]
-    dict set sources $bit "gate:dwell_true_$bit"
-  } else {
-    dict set sources $bit $net
-  }
-}
-# The upper bits are all 0: six NOR2 of pairs, three NAND2 and a NOR2 of
-# two of those, and the last NAND2 through an inverter into a NOR2.
-foreach {name low high} {pair_4 4 5 pair_6 6 7 pair_8 8 9 pair_10 10 11 pair_12 12 13 pair_14 14 15} {
-  lappend gates [list $name sg13g2_nor2_1 [list [dict get $sources $low] [dict get $sources $high]]]
-}
-lappend gates [list any_4 sg13g2_nand2_1 {gate:pair_4 gate:pair_6}]
-lappend gates [list any_8 sg13g2_nand2_1 {gate:pair_8 gate:pair_10}]
-lappend gates [list any_12 sg13g2_nand2_1 {gate:pair_12 gate:pair_14}]
-lappend gates [list none_4_11 sg13g2_nor2_1 {gate:any_4 gate:any_8}]
-lappend gates [list some_4_11 sg13g2_inv_1 {gate:none_4_11}]
-lappend gates [list below_16 sg13g2_nor2_1 {gate:some_4_11 gate:any_12}]
+# 0.76 ns at best (run record "Spare cells and Revision A1").
+#
+# The gates lie in three clusters: the compare of the upper bits in two,
+# next to the STEP_DWELL registers, which stand in two rows about 300 um
+# apart (bits 6, 7, 9 and 10 east, 4, 5 and 12 to 15 west, 8 and 11
+# between), and the patch in the one next to the counter's low bits. Each
+# net between clusters is driven by a spare buffer, so that no net of the
+# patch is slower than the flow's slew target of 0.8 ns, to which
+# Revision B's repair works: that repair stops on a net that it would
+# buffer when the loads are spares (dont_touch). Besides the plain gates,
+# the patch uses an AOI21 with A1 and A2 joined as a NOR2, and a MUX2 with
+# A1 and S joined as an OR2 (S ? A1 : A0 = A0 | S when A1 = S).
 
-# step_change is the counter's reload select. In the base's netlist it is
-# the output of the NOR2 that joins dwell_over and the wish to step, which
-# feeds the select of every counter bit; the script finds it as the net
-# that drives the o21ai at each low bit's D input through at most two
-# levels of buffers and inverters, and checks that it is one net.
+# A register bit in the polarity asked for, straight from the register's
+# output. Synthesis holds some registers inverted; the script stops if a bit
+# is not available in the polarity that the gates below take.
+proc register_bit {bit value} {
+  lassign [register_output "step_dwell\\\[$bit\\\]"] net inverted flop
+  if {$inverted == $value} {
+    error "A1: STEP_DWELL\[$bit\] is held [expr {$inverted ? "inverted" : "true"}] by its register, and the patch takes it [expr {$value ? "true" : "inverted"}]"
+  }
+  return $net
+}
+
+set gates {}
+# East: bits 6, 7, 9 and 10, and 8 and 11, all 0 (8 is held inverted).
+lappend gates [list zero_6_7 sg13g2_nor2_1 [list [register_bit 6 1] [register_bit 7 1]]]
+lappend gates [list zero_9_10 sg13g2_nor2_1 [list [register_bit 9 1] [register_bit 10 1]]]
+lappend gates [list some_6_10 sg13g2_nand2_1 {gate:zero_6_7 gate:zero_9_10}]
+lappend gates [list bit_11_n sg13g2_inv_1 [list [register_bit 11 1]]]
+lappend gates [list some_8_11 sg13g2_nand2_1 [list [register_bit 8 0] gate:bit_11_n]]
+lappend gates [list zero_6_11 sg13g2_a21oi_1 {gate:some_8_11 gate:some_8_11 gate:some_6_10}]
+lappend gates [list zero_6_11_drive sg13g2_buf_2 {gate:zero_6_11}]
+# West: bits 4, 5 and 12 to 15 all 0, and with the east, STEP_DWELL < 16.
+lappend gates [list zero_4_5 sg13g2_nor2_1 [list [register_bit 4 1] [register_bit 5 1]]]
+lappend gates [list zero_12_13 sg13g2_nor2_1 [list [register_bit 12 1] [register_bit 13 1]]]
+lappend gates [list some_4_13 sg13g2_nand2_1 {gate:zero_4_5 gate:zero_12_13}]
+lappend gates [list zero_14_15 sg13g2_a21oi_1 [list [register_bit 14 1] [register_bit 14 1] [register_bit 15 1]]]
+lappend gates [list zero_4_13 sg13g2_inv_1 {gate:some_4_13}]
+lappend gates [list zero_west sg13g2_and2_1 {gate:zero_4_13 gate:zero_14_15}]
+lappend gates [list at_least_16 sg13g2_nand2_1 {gate:zero_west gate:zero_6_11_drive}]
+lappend gates [list below_16 sg13g2_inv_1 {gate:at_least_16}]
+lappend gates [list below_16_drive sg13g2_buf_2 {gate:below_16}]
+
+# step_change is the counter's reload select. The netlist keeps no name
+# for it: the script finds the inverted select that each low bit's D logic
+# takes on its decrement side, and walks back from it to a true copy.
 proc register_inst {name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -201,11 +232,19 @@ if {$step_change eq ""} {
 }
 puts "A1: step_change is [$step_change getName], above the inverted select [lindex $shared 0]"
 
-lappend gates [list reload_floor_n sg13g2_nand2_1 [list $step_change gate:below_16]]
-for {set bit 0} {$bit < 4} {incr bit} {
-  lappend gates [list base_d_n_$bit sg13g2_inv_1 [list [[dict get $counter_d $bit] getNet]]]
-  lappend gates [list dwell_floor_$bit sg13g2_nand2_1 [list gate:base_d_n_$bit gate:reload_floor_n]]
+# The patch, in the cluster next to the counter's low bits.
+set d_net {}
+dict for {bit d} $counter_d {
+  dict set d_net $bit [$d getNet]
 }
+lappend gates [list reload_floor_n sg13g2_nand2_1 [list $step_change gate:below_16_drive]]
+lappend gates [list reload_floor sg13g2_inv_1 {gate:reload_floor_n}]
+lappend gates [list dwell_floor_0 sg13g2_or2_1 [list [dict get $d_net 0] gate:reload_floor]]
+lappend gates [list dwell_floor_1 sg13g2_mux2_1 [list [dict get $d_net 1] gate:reload_floor gate:reload_floor]]
+lappend gates [list kept_2_n sg13g2_nor2_1 [list [dict get $d_net 2] gate:reload_floor]]
+lappend gates [list dwell_floor_2 sg13g2_inv_1 {gate:kept_2_n}]
+lappend gates [list base_d_n_3 sg13g2_nor2_1 [list [dict get $d_net 3] [dict get $d_net 3]]]
+lappend gates [list dwell_floor_3 sg13g2_nand2_1 {gate:base_d_n_3 gate:reload_floor_n}]
 
 # The counter flops' D inputs move to the patched bits.
 set moves {}
@@ -214,13 +253,16 @@ dict for {bit d} $counter_d {
 }
 
 # SPARES
-# The patch is cut into groups that each fit one cluster, and each group
-# takes the free cluster nearest the middle of the counter's low bit flops,
-# outputs first. step_change then crosses between clusters twice on its way
-# to the counter. (In the earlier form of the patch, spares picked gate by
-# gate spread it over five clusters and crossed between them up to eight
-# times, and the weak gates on those wires missed setup by 4.7 and 5.3 ns
-# at the slow corner.)
+# The patch is cut into three groups that each fit one cluster, and each
+# group takes the free cluster with room for its kinds nearest the middle
+# of the pins that it goes next to: the counter's low bit flops for the
+# patch, the STEP_DWELL registers for the compare. step_change then
+# reaches the counter through one cluster, and the STEP_DWELL outputs gain
+# branches of at most about 230 um. (Attempt 6 put every group next to the
+# counter: the branches grew to 500 um, and two nets of the patch had
+# slews of 1.0 and 1.2 ns. Before that, spares picked gate by gate spread
+# the patch over five clusters and crossed between them up to eight times,
+# and missed setup by 4.7 and 5.3 ns at the slow corner.)
 proc pin_point {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -255,29 +297,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-set home [middle [lmap move $moves {pin_point [lindex $move 0]}]]
-set groups {
-  {base_d_n_0 dwell_floor_0 base_d_n_1 dwell_floor_1}
-  {base_d_n_2 dwell_floor_2 base_d_n_3 dwell_floor_3}
-  {reload_floor_n below_16 some_4_11 none_4_11}
-  {pair_4 pair_6 any_4}
-  {pair_8 pair_10 any_8}
-  {pair_12 pair_14 any_12}
-}
-# A register that synthesis holds inverted gets its inverter in its pair's
-# group.
-set groups [lmap group $groups {
-  foreach gate $gates {
-    if {[regexp {^dwell_true_([0-9]+)$} [lindex $gate 0] -> bit] && "pair_[expr {$bit & ~1}]" in $group} {
-      lappend group [lindex $gate 0]
-    }
+proc register_points {bits} {
+  lmap bit $bits {
+    set box [[lindex [register_output "step_dwell\\\[$bit\\\]"] 2] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set group
-}]
-set grouped [concat {*}$groups]
+}
+
+# Each group with the points that it goes next to.
+set groups [list \
+  [list [lmap move $moves {pin_point [lindex $move 0]}] \
+    {reload_floor_n reload_floor dwell_floor_0 dwell_floor_1 kept_2_n dwell_floor_2 base_d_n_3 dwell_floor_3}] \
+  [list [register_points {6 7 8 9 10 11}] \
+    {zero_6_7 zero_9_10 some_6_10 bit_11_n some_8_11 zero_6_11 zero_6_11_drive}] \
+  [list [register_points {4 5 12 13 14 15}] \
+    {zero_4_5 zero_12_13 some_4_13 zero_14_15 zero_4_13 zero_west at_least_16 below_16 below_16_drive}]]
+set grouped [concat {*}[lmap group $groups {lindex $group 1}]]
 foreach gate $gates {
   if {[lindex $gate 0] ni $grouped} {
-    lappend groups [list [lindex $gate 0]]
+    error "A1: gate [lindex $gate 0] is in no group"
   }
 }
 set kind_of [dict create]
@@ -291,10 +329,9 @@ proc cluster_of {inst} {
 }
 
 set chosen {}
-foreach group $groups {
-  # The floor enable's group goes between the groups that feed it and those
-  # that it drives.
-  lassign $home x y
+foreach entry $groups {
+  lassign $entry points group
+  lassign [middle $points] x y
   set needed [dict create]
   foreach name $group {
     if {[dict exists $kind_of $name]} {
@@ -484,6 +521,23 @@ foreach net $touched {
   }
 }
 
+# Other nets whose wires the router moved to make room, and their layers.
+set touched_names [lmap net $touched {$net getName}]
+set moved_nets {}
+set moved_layers {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || $name in $touched_names || ![dict exists $wires_before $name]} {
+    continue
+  }
+  if {[dict get $wires_before $name] ne [wire_signature $net]} {
+    lappend moved_nets $name
+    foreach layer [wire_layers $net] {
+      dict incr moved_layers $layer
+    }
+  }
+}
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
@@ -516,6 +570,27 @@ foreach corner {slow typ fast} {
 }
 lappend timing_lines [eco_slack_line "whole"]
 
+# SLEW OF THE CHANGED NETS
+# Every net whose pins changed stays within the flow's slew target of
+# 0.8 ns at the slow corner (flow/estimates.tcl), since Revision B's repair
+# would otherwise buffer it, and stops where the loads are spares.
+set slew_lines {}
+set slew_limit 0.8
+foreach net $touched {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  lappend slew_lines [list [$net getName] $worst]
+  if {$worst > $slew_limit} {
+    lappend failures "slew [format %.3f $worst] ns on [$net getName] over the flow's target of $slew_limit ns"
+  }
+}
+set slew_lines [lsort -real -decreasing -index 1 $slew_lines]
+
 # REPORT
 set report [open $report_file w]
 puts $report "Revision A1: the dwell floor in metal, against $base/6_final.odb"
@@ -537,7 +612,19 @@ foreach move $moves {
 puts $report ""
 puts $report "Nets with changed pins: $changed_nets, routed again with the other nets free to move"
 puts $report "Layers and vias of the routed nets, before and after: [lsort [dict keys $layers]]"
+puts $report "Other nets whose wires the router moved: [llength $moved_nets], on [lsort [dict keys $moved_layers]]"
+foreach name [lrange $moved_nets 0 19] {
+  puts $report "  $name"
+}
+if {[llength $moved_nets] > 20} {
+  puts $report "  and [expr {[llength $moved_nets] - 20}] more"
+}
 puts $report "Cells: [dict size $cells_before] before, $cells_after after"
+puts $report ""
+puts $report "Slowest slews of the changed nets, slow corner, on the extraction:"
+foreach line [lrange $slew_lines 0 7] {
+  puts $report [format "  %-36s %6.3f ns" {*}$line]
+}
 puts $report ""
 puts $report "Worst slack in ns through the floored bits, on the extraction:"
 puts $report [join $timing_lines \n]
