@@ -338,5 +338,15 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0 router
      - no cell changed
      - 25 to 26 spares and 1 to 4 spare diodes used
+   * - A1 on the twentieth run, attempt 6 (:doc:`spares_a1`)
+     - ``4663d83``
+     - metal-only ECO, GDS, scratch sign-off (30 checks pass, record not run); Revision B's repair stopped on a slow net of the patch
+     - +1.60 (extraction, through the patch)
+     - not reported
+     - +0.05 (extraction, fast)
+     - 0
+     - 0 router
+     - no cell changed
+     - 22 spares and 3 spare diodes used
 
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.

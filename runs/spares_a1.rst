@@ -91,7 +91,7 @@ A1's script first routed only the nets whose pins changed, with every other sign
 - The held nets named in those violations released and routed again: the same 21 violations, since holding had taken their global-route guides and the router did not route them.
 - The 551 nets with a wire on Metal1 to Metal3 within 1 um of a cell of a changed net released and given new guides: 42 to 49 violations left after four to twelve iterations.
 
-The script therefore routes the changed nets as a repair does (``eco_route``), where the router may move other wires to make room. The cells stay exactly where they were, which sign-off's ``base_layers`` holds, but the fix is not confined to the changed nets' wires.
+The script therefore routes the changed nets as a repair does (``eco_route``), where the router may move other wires to make room. The cells stay exactly where they were, which sign-off's ``base_layers`` holds, but the fix is not confined to the changed nets' wires. The script compares every other net's wire (length and number of entries) with the start: in attempt 7 the router moved the wires of 13 nets besides the 50 whose pins changed, on Metal2 to Metal5, and the report lists them.
 
 A1's timing
 -----------
@@ -121,11 +121,16 @@ Attempts 1 and 2 ran on A0's final database of commit ``8d5d618`` and attempts 3
      - As attempt 4, with the OR of the upper bits in four levels through an AND2 of an even square instead of six, and the floor enable's cluster nearest the middle of the clusters that feed it and that it drives
      - -0.79
    * - 6
-     - The patch moved from the reload's inputs to the counter's D inputs of bits 0 to 3, in parallel with A0's reload logic: D' = D | (``step_change`` & ``STEP_DWELL`` < 16), 22 spares in six clusters (A0's final database of the twentieth run, commit ``4663d83``)
+     - The patch moved from the reload's inputs to the counter's D inputs of bits 0 to 3, in parallel with A0's reload logic: D' = D | (``step_change`` & ``STEP_DWELL`` < 16), 22 spares, each group in the free cluster nearest the counter (A0's final database of the twentieth run, commit ``4663d83``)
      - +1.60
+   * - 7
+     - As attempt 6, with the compare in two clusters next to the ``STEP_DWELL`` registers and the patch in the one next to the counter, a spare buffer on each net between clusters, 24 spares in three clusters, and the script failing on any changed net over the flow's slew target of 0.8 ns (commit ``738f3cb``)
+     - +2.11
 
 In attempt 3 the patch itself took 3.25 ns of the path (from 2.59 ns at the register output to 5.84 ns at the reload), of which 1.05 ns was the copy of a shared inverter of bit 2 in another cluster. Hold passed at every corner, and the routes ended with no violation after one round of spare diodes.
 
 After attempt 4 the patch takes 2.39 ns (from 2.53 ns at the register output to 4.91 ns), against a slack of about 1.6 ns on A0. The hop from the OR of the upper bits to the floor enable's cluster (0.65 ns behind a NAND2 on 0.071 pF) and the register output's own load (0.96 ns) are the largest parts. Attempt 5 shortened the floor enable by two levels and moved its cluster, and gained nothing, since the hops between clusters stayed. Attempt 6 follows from these figures: below the floor, A0's reload of ``STEP_DWELL`` - 1 (0 for 0) is already 0 in bits 4 to 15, so the floor's reload of 15 needs only bits 0 to 3 forced to 1 while the counter reloads. The patch then sits at the D inputs of ``dwell_count[0..3]`` and leaves the decrement's path as it was. Its condition needs the counter's reload select as a net: the script finds it as the net shared by the decrement side of each low bit's D logic (``net229``, the inverted select) and walks back through its inverter to the true copy (``net255``, a ``buf_8`` output, which stands for ``step_change``). The compare of bits 4 to 15 has the whole cycle from the ``STEP_DWELL`` registers, and only two spare NAND2 follow ``step_change``, which reaches the low bits with 2.80 ns to spare on A0 (slow corner, A0's final extraction).
 
-On the routed result's own extraction, the worst path through the patched bits has +1.60 ns at the slow corner, and the worst hold +0.38 ns at the fast corner; the whole design's setup (+0.181 ns slow) and hold (+0.051 ns fast) are A0's. On the path from ``step_change``, the NAND2 of the floor condition drives the four low bits' NAND2 in two clusters (0.110 pF, 1.02 ns slew, 0.87 ns) and the bit's NAND2 takes 0.75 ns, for +1.87 ns at ``dwell_count[2]``. Two ``STEP_DWELL`` nets to the compare broke the antenna ratio and took spare diodes (``step_dwell[4]``, and ``step_dwell[6]`` twice), then routed clean.
+On attempt 6's routed result and its own extraction, the worst path through the patched bits had +1.60 ns at the slow corner, and the worst hold +0.38 ns at the fast corner; the whole design's setup (+0.181 ns slow) and hold (+0.051 ns fast) were A0's. Sign-off on that A1 (``signoff run signoff/kediri_dce_a1.toml``, a scratch run outside the record) passed 30 checks, ``frozen``, ``equiv``, ``drc`` and ``lvs`` among them, and failed only ``record``, since the run was not recorded (``SIGNOFF FAIL kediri_dce-a1 (not signed off): 30 passed; failed: record``). But Revision B's repair, run on it, stopped at once: ``[ERROR RSZ-3006] Failed to insert buffer before loads for net a1_reload_floor_n``, since the loads were spares (``dont_touch``). The flow's repairs buffer every net slower than 0.8 ns at the slow corner (flow/estimates.tcl), and attempt 6 had put every group next to the counter, so three of its nets were slower: the floor condition's NAND2 driving four loads in two clusters (0.110 pF, 1.02 ns), the OR of bits 4 to 7 from a cluster 580 um away (1.19 ns), and ``STEP_DWELL[6]``'s register output with a new branch of 500 um (1.13 ns). Two ``STEP_DWELL`` nets had also broken the antenna ratio and taken spare diodes.
+
+Attempt 7 places each group by the pins that it goes next to. The registers of ``STEP_DWELL`` stand in two rows about 300 um apart (bits 6, 7, 9 and 10 east, 4, 5 and 12 to 15 west, 8 and 11 between), so the compare of the east row and of bits 8 and 11 takes the cluster beside the east row, that of the west row the nearest cluster with an AOI21 and an AND2 (about 230 um away, since the one nearer holds the patch), and the patch the cluster 40 to 60 um from the counter's low bits. The kinds in a cluster set the gates: two AOI21 serve as NOR2 (A1 and A2 joined), and the patch's bits take an OR2, a MUX2 as an OR2 (A1 and S joined), a NOR2 and inverter, and a NOR2 as an inverter before a NAND2. A spare buffer drives each net between clusters. The worst changed net is then ``STEP_DWELL[11]``'s register output at 0.714 ns, and the worst path through the patched bits has +2.11 ns at the slow corner (from ``dwell_count[0]`` through the decrement and the patch's NOR2 and NAND2 to ``dwell_count[3]``); hold has +0.37 ns at the fast corner, and the whole design +0.181 ns setup and +0.041 ns hold on the script's own extraction. No net broke the antenna rule. The router moved the wires of 13 other nets to make room (see "A1's route").
