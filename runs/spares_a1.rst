@@ -93,6 +93,121 @@ A1's script first routed only the nets whose pins changed, with every other sign
 
 The script therefore routes the changed nets as a repair does (``eco_route``), where the router may move other wires to make room. The cells stay exactly where they were, which sign-off's ``base_layers`` holds, but the fix is not confined to the changed nets' wires. The script compares every other net's wire (length and number of entries) with the start: in attempt 7 the router moved the wires of 13 nets besides the 50 whose pins changed, on Metal2 to Metal5, and the report lists them.
 
+A1's route with the other nets held
+-----------------------------------
+
+A1's script routes its 50 changed nets as a repair does (``eco_route``), and the router moves 13 other nets' wires to make room. We tried to route the changed nets with every other net's wires held exactly as on A0. The held route (eco/a1/held_route.tcl) writes the block to a DEF, and a session of its own (eco/a1/held_scratch.tcl) reads it, makes every other signal net (23,310) a special net whose special wires are its own shapes, routes the changed nets globally and in detail, and writes its database. Only the routed nets' wires are then decoded there and encoded again in A1's block, and each copy is compared shape by shape with the routed one. The runs below started from A0's final database of the twentieth run with A1's connections made by dwell_floor.tcl up to its route, on 4 threads. A comparison of the DEF's components and net entries before and after the route, made on three of the runs, found every cell in place and every net that was not routed with exactly its A0 wires.
+
+With every other net held the router did not finish clean. It stood at 23 violations after the fifth iteration and went on between 19 and 27 up to the 54th, over half an hour, all on Metal2 at eleven pins of changed nets:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:a1_zero_12_13 net:net1538
+           bbox = (1453.3400, 861.3200) - (1453.5400, 861.5200) on Layer Metal2
+   violation type: Short
+           srcs: net:a1_reload_floor_n net:net1570
+           bbox = (1400.0600, 643.3400) - (1400.2600, 643.5400) on Layer Metal2
+
+The cause is A0's routing. A spare's output was connected to nothing in A0, so the router needed no access to it and ran Metal2 wires of other nets over it. At six spare outputs a held wire covers the whole pin. On ``spare_c5r3_nor2_1_5/Y`` (``zero_12_13``), for example, ``net1538`` follows the pin's L-shaped Metal1 on Metal2 from end to end. We checked every Via1 site on each pin of a changed net at a 10 nm step (a one-off script, not kept), with the Via1 pad in either direction and 0.21 um of Metal2 spacing to the held wires. These six pins have no free site, so no router setting can reach them while those nets are held:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Pin
+     - Net of the fix
+     - Held net over the pin (free sites once it is released)
+   * - ``spare_c6r2_buf_2_10/X``
+     - ``zero_6_11_drive``
+     - ``u_staging.gen_bank[2].read_data[13]`` (1,238)
+   * - ``spare_c5r3_nor2_1_5/Y``
+     - ``zero_12_13``
+     - ``net1538`` (1,438)
+   * - ``spare_c5r3_and2_1_6/X``
+     - ``zero_west``
+     - ``_06800_`` (4,349)
+   * - ``spare_c5r3_inv_1_1/Y``
+     - ``below_16``
+     - ``u_buffer_manager.margin_excess[5]`` (952)
+   * - ``spare_c5r2_nand2_1_2/Y``
+     - ``reload_floor_n``
+     - ``net1570`` (1,337)
+   * - ``spare_c5r3_buf_2_10/X``
+     - ``below_16_drive``
+     - ``net778`` (1,484)
+
+At four more pins part of the pin is free: the NAND2 outputs of ``some_4_13`` (903 of 7,065 sites) and ``at_least_16`` (1,320, beside ``_06775_``), the AOI21 output of ``zero_14_15`` (1,312 of 5,558), and ``dwell_count[3]/D`` (1,541 of 3,082, between ``net2901`` and ``u_registers.reserved_beats[2]``). At ``_11410_/A``, a load of ``STEP_DWELL[8]``, every site is free, but the wire leaving it met ``net775``. The router takes its access points from the cell type and its place on the tracks, without the held wires, and chose points under them.
+
+Opening Metal1 to routing left the same pins in violation, and twenty access points a pin freed ``at_least_16`` alone. Releasing the six nets over the pins and routing them with the changed nets (their wires removed, everything else held) left ``at_least_16``, ``dwell_count[3]/D`` and ``_11410_/A``. With twenty access points as well, ``_11410_/A`` routed, and with ``_06775_`` and ``net2901`` released too, one short was left between ``net2901`` and the held ``step_dwell[0]``. The held route now releases every held net that the router names in a violation and routes again, three rounds at most. The held route is not part of A1's build: the runs sourced ``eco/a1/held_route.tcl`` in a session that had made A1's connections with dwell_floor.tcl up to its route, and called ``held_route`` in place of ``eco_route``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 14 20
+
+   * - Route of A1's changed nets
+     - Nets routed
+     - Violations
+     - Other nets moved
+     - Run time
+   * - As a repair, other nets free (``eco_route``, A1 as built, time from its log)
+     - 50
+     - 0
+     - 13
+     - 6.3 min
+   * - Every other net held, 12 iterations
+     - 50
+     - 23
+     - 0
+     - 6.2 min
+   * - Every other net held, Metal1 open, 6 iterations
+     - 50
+     - 34
+     - 0
+     - 1.6 min
+   * - Every other net held, twenty access points, 6 iterations
+     - 50
+     - 20
+     - 0
+     - 4.5 min
+   * - The six nets over the pins released
+     - 56
+     - 5
+     - 6
+     - 3.4 min
+   * - As above, twenty access points
+     - 56
+     - 4
+     - 6
+     - 4.5 min
+   * - As above, ``_06775_`` and ``net2901`` released too
+     - 58
+     - 1
+     - 8
+     - 4.8 min
+   * - Every held net named in a violation released, three rounds, three access points
+     - 63
+     - 0
+     - 13
+     - 12.1 min
+   * - The six nets over the pins, ``_06775_``, ``net2901`` and ``step_dwell[0]`` released, twenty access points
+     - 59
+     - 0
+     - 9
+     - 3.7 min
+
+Releasing by the router's violations alone ran three rounds:
+
+.. code-block:: text
+
+   a1_route round 1: 50 nets routed, 23 violations, 370 s, held nets in them: net2920 net778 net2901 ... net1570
+   a1_route round 2: 61 nets routed, 2 violations, 236 s, held nets in them: _05500_ {step_dwell\[0\]}
+   a1_route round 3: 63 nets routed, 0 violations, 116 s, held nets in them:
+
+It ended clean and fully connected (``design_is_routed`` 1), with every cell in place, but with 13 other nets rerouted, as many as ``eco_route`` moves. Eight of them are among the 13 that ``eco_route`` moves. Where a released net was routed again, the router chose its pin access differently from A0, and a held neighbour laid beside A0's access then stood in the way (``net2901`` against ``step_dwell[0]``). That is why the rounds went on releasing nets. The best result released the six nets over the pins and the three that the later runs named, and routed clean in one round with nine other nets moved. ``check_antennas`` found ``step_dwell[13]`` over the cumulative ratio of 200 on both clean results. That net needs dwell_floor.tcl's round of spare diodes, which was not run with the held route, and neither result was extracted or timed.
+
+The requirement that only the changed nets are routed and every other net keeps A0's wires cannot be met on A0. Six spare outputs lie under other nets' Metal2, and the smallest release that frees them is six nets. A1 therefore keeps ``eco_route``. A base whose spare outputs have their Metal2 kept free would avoid this, for example with a routing obstruction over each spare output at the spare step. A0 is frozen, so this was not tried.
+
 A1's timing
 -----------
 
