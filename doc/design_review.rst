@@ -319,17 +319,17 @@ The plan for spare cells in the base (A0), the dwell floor as a metal-only fix (
      - Spare flops with a tied clock, kept off the chains, fail the floorplan check and the scan shift, stop the chain stitcher, and a fix that uses one adds a clock sink to a frozen tree.
      - Serious
      - Spare flops are scan flops on ``clk_core``, made after the reset ties and before the stitcher, and join the nearest cluster of ungated flops under the tree. D and reset are tied. A fix rewires only D and Q.
-     - ``make check_floorplan`` and ``make scan_shift`` on A0 (3,569 flops with 35 spares), ``make check_spares``; A1's frozen ``clock_tree`` not yet run
+     - ``make check_floorplan`` and ``make scan_shift`` on A0 (3,569 flops with 35 spares), ``make check_spares``; sign-off ``frozen`` (``clock_tree``) on A1 and ``make clock_compare`` on A1 and Revision B
    * - S2
      - A rewired net of the fix breaks an antenna rule, and the flow's ``repair_antennas`` adds diodes, or the ECO removes and replaces fill, and frozen ``base_layers`` fails.
      - Serious
      - Each cluster holds a spare diode. ``eco/a1/dwell_floor.tcl`` never calls ``repair_antennas`` or touches fill, mends an antenna with a spare diode, and stops on any changed cell.
-     - The script's own check of every cell on A1's routed attempts; sign-off ``antenna`` and ``frozen`` on A1 not yet run
+     - The script's own check of every cell on A1's routed attempts; sign-off ``antenna`` and ``frozen`` (``base_layers``, no cell added, removed, resized or moved) on A1
    * - S3
      - Revision B's configuration still points at A0's design description, synthesis and database, so ``equiv`` and ``rtl`` fail on the dwell counter and gate simulation never tests the floor.
      - Serious
      - Revision B's configuration takes A1's design description, A1's synthesis and ``[frozen]`` from A1's final database.
-     - Revision B's sign-off, not yet run
+     - Revision B's sign-off on A1 (``equiv``, ``rtl``, ``gatesim`` against A1's design)
    * - S4
      - A check of "at least 16 ``clk_core`` cycles between changes" at ``servo_speed_step`` fails on correct RTL, since the crossing shows a change at the fourth ``clk_servo`` edge, so port intervals of 120 ns follow core intervals of 133 ns.
      - Serious
