@@ -241,6 +241,9 @@ Attempts 1 and 2 ran on A0's final database of commit ``8d5d618`` and attempts 3
    * - 7
      - As attempt 6, with the compare in two clusters next to the ``STEP_DWELL`` registers and the patch in the one next to the counter, a spare buffer on each net between clusters, 24 spares in three clusters, and the script failing on any changed net over the flow's slew target of 0.8 ns (commit ``738f3cb``)
      - +2.11
+   * - 8
+     - As attempt 7, with the changed nets routed on Metal2 and Metal3 only, below every clock wire, and the script failing when ``clk_core``'s latest arrival or spread grows by over 2 ps (commit ``58acb49``)
+     - +2.10
 
 In attempt 3 the patch itself took 3.25 ns of the path (from 2.59 ns at the register output to 5.84 ns at the reload), of which 1.05 ns was the copy of a shared inverter of bit 2 in another cluster. Hold passed at every corner, and the routes ended with no violation after one round of spare diodes.
 
@@ -249,3 +252,15 @@ After attempt 4 the patch takes 2.39 ns (from 2.53 ns at the register output to 
 On attempt 6's routed result and its own extraction, the worst path through the patched bits had +1.60 ns at the slow corner, and the worst hold +0.38 ns at the fast corner; the whole design's setup (+0.181 ns slow) and hold (+0.051 ns fast) were A0's. Sign-off on that A1 (``signoff run signoff/kediri_dce_a1.toml``, a scratch run outside the record) passed 30 checks, ``frozen``, ``equiv``, ``drc`` and ``lvs`` among them, and failed only ``record``, since the run was not recorded (``SIGNOFF FAIL kediri_dce-a1 (not signed off): 30 passed; failed: record``). But Revision B's repair, run on it, stopped at once: ``[ERROR RSZ-3006] Failed to insert buffer before loads for net a1_reload_floor_n``, since the loads were spares (``dont_touch``). The flow's repairs buffer every net slower than 0.8 ns at the slow corner (flow/estimates.tcl), and attempt 6 had put every group next to the counter, so three of its nets were slower: the floor condition's NAND2 driving four loads in two clusters (0.110 pF, 1.02 ns), the OR of bits 4 to 7 from a cluster 580 um away (1.19 ns), and ``STEP_DWELL[6]``'s register output with a new branch of 500 um (1.13 ns). Two ``STEP_DWELL`` nets had also broken the antenna ratio and taken spare diodes.
 
 Attempt 7 places each group by the pins that it goes next to. The registers of ``STEP_DWELL`` stand in two rows about 300 um apart (bits 6, 7, 9 and 10 east, 4, 5 and 12 to 15 west, 8 and 11 between), so the compare of the east row and of bits 8 and 11 takes the cluster beside the east row, that of the west row the nearest cluster with an AOI21 and an AND2 (about 230 um away, since the one nearer holds the patch), and the patch the cluster 40 to 60 um from the counter's low bits. The kinds in a cluster set the gates: two AOI21 serve as NOR2 (A1 and A2 joined), and the patch's bits take an OR2, a MUX2 as an OR2 (A1 and S joined), a NOR2 and inverter, and a NOR2 as an inverter before a NAND2. A spare buffer drives each net between clusters. The worst changed net is then ``STEP_DWELL[11]``'s register output at 0.714 ns, and the worst path through the patched bits has +2.11 ns at the slow corner (from ``dwell_count[0]`` through the decrement and the patch's NOR2 and NAND2 to ``dwell_count[3]``); hold has +0.37 ns at the fast corner, and the whole design +0.181 ns setup and +0.041 ns hold on the script's own extraction. No net broke the antenna rule. The router moved the wires of 13 other nets to make room (see "A1's route").
+
+Attempt 7 was built, with A0 and Revision B, by one ``make signoff RECORD=--record`` in a clean clone of ``738f3cb``. All three steppings gave SIGNOFF PASS, and A1 then passed ``signoff run --release``. But A1's own clock report failed its skew limit by 1 ps, and its SRAM leads moved too:
+
+.. code-block:: text
+
+   A0   pass  skew_slow   slow: 0.575 ns over all sinks, limit 0.6
+   A1   FAIL  skew_slow   slow: 0.601 ns over all sinks, limit 0.6
+   A1   FAIL  sram_offset u_staging.gen_bank[2].u_bank.u_macro/A_CLK typ -0.008 to 0.189; ... fast -0.039 to 0.126
+
+The tree's cells and wires were A0's (sign-off ``frozen`` ``clock_tree`` passed, and ``make clock_compare`` found it identical), so the change came from the extraction. The latest sinks, the register block's flops behind ``u_registers.u_bytes_gate``, arrived 26 ps later, and the clock path showed the trunk net ``clktap_1_1_net`` at 0.267 pF against A0's 0.244. In the extraction, 20.5 fF of that net's coupling was to ``a1_zero_6_11_drive``, the compare's net between clusters, which the router had laid on Metal5 at y = 789 um for 204 um, on the track beside the trunk's Metal5 run at y = 788 um.
+
+Attempt 8 routes the changed nets on Metal2 and Metal3 only (``set_routing_layers -signal Metal2-Metal3`` around each incremental global route), since clock nets route on Metal4 and Metal5 only; the detailed router takes the full range again, since it stops on the other nets' old guides otherwise (``[ERROR DRT-0155] Guide in net _00028_ uses layer Metal4 (8) that is outside the allowed routing range``, in the first try). The script now reads the base's extraction at the start, and fails when ``clk_core``'s latest arrival or spread grows by over 2 ps. A first form of that check, which failed on any single sink moving over 2 ps, stopped on ``u_staging.bank_capture[320..326]``, 7 ps later through 5 fF more on the nets of ``clktap_1_0_3`` and the bank's capture gate. Those flops are neither the latest nor the earliest, and the clock report on that result gave A0's figures within 1 ps (insertion 1.961 ns, skew 0.576, 0.405 and 0.301 ns, SRAM leads of banks 2 and 3 -0.027 and -0.024 ns fast, port registers 1.813 ns), so the check holds the spread and the latest arrival instead. On attempt 8 the worst path through the patched bits has +2.10 ns at the slow corner, and the whole design +0.181 ns setup and +0.050 ns hold on the script's extraction. The router moved 14 other nets' wires, and no net broke the antenna rule.
