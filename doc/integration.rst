@@ -131,5 +131,5 @@ A spare gate is a cell of the kit's smallest size, and the clusters stand about 
 
 1. Write the fix as an RTL patch in ``eco/``, with its bench change, and synthesize the patched copy as ``make a1_synth`` does. Compare the synthesis with the base's by register (``make a1_changes`` runs ``scripts/changed_registers.tcl``), which lists the registers and named nets whose function may have changed.
 2. Find the free spares near the logic that changes, for example ``make spares_near SPARES_AT="1400 650" SPARES_ODB=build/a1/results/6_final.odb``, which lists them by kind and distance. A gate is free while its inputs are on its cluster's tie nets and its output is open.
-3. Write the script on the last stepping's final database as ``eco/a1/dwell_floor.tcl`` is written: the new logic as gates of the spare kinds, in groups that each fit one free cluster near the pins that it changes, each spare's ``dont_touch`` lifted for the rewiring and set again, and the loads moved to the new nets. Keep every changed net within the flow's slew target of 0.8 ns at the slow corner, with a spare buffer on a long net: a later repair stops on a net that it would buffer when its loads are spares (``dont_touch``). Route the changed nets below the clock wires (Metal2 and Metal3), since a new wire beside a clock trunk adds coupling to it: on A1's seventh attempt, 20 fF on one trunk made the register block 26 ps later. Route the changed nets with ``eco_route`` of ``flow/eco_lib.tcl``, which routes as a repair does; the router may move other nets' wires to make room, while the cells stay where they are. Routing with every other signal net held does not work on A0: its router ran other nets' Metal2 over spare outputs, which were open, and six of A1's spare outputs lie wholly under such wires. ``held_route`` of ``eco/a1/held_route.tcl`` routes the changed nets in a session of its own from a DEF, with every other net held as special wires, and releases the held nets that the router names; for A1 it routed clean with nine other nets released, against the thirteen that ``eco_route`` moves (run record "Spare cells and Revision A1", section on the held route). A later base should keep Metal2 off its spare outputs, for example with a routing obstruction over each at the spare step. An antenna on a changed net is mended by a spare diode, never by ``repair_antennas``. Fill is not touched.
+3. Write the script on the last stepping's final database as ``eco/a1/dwell_floor.tcl`` is written: the new logic as gates of the spare kinds, in groups that each fit one free cluster near the pins that it changes, each spare's ``dont_touch`` lifted for the rewiring and set again, and the loads moved to the new nets. Keep every changed net within the flow's slew target of 0.8 ns at the slow corner, with a spare buffer on a long net: a later repair stops on a net that it would buffer when its loads are spares (``dont_touch``). Keep the changed nets off the clock wires' layers (Metal4 and Metal5) where a clock trunk runs near, since a new wire beside a trunk adds coupling to it: on A1, 20 fF on one trunk made the register block 26 ps later, and A1's skew 1 ps over the limit. Route the changed nets with ``eco_route`` of ``flow/eco_lib.tcl``, which routes as a repair does; the router may move other nets' wires to make room, while the cells stay where they are. Routing with every other signal net held does not work on A0: its router ran other nets' Metal2 over spare outputs, which were open, and six of A1's spare outputs lie wholly under such wires. ``held_route`` of ``eco/a1/held_route.tcl`` routes the changed nets in a session of its own from a DEF, with every other net held as special wires, and releases the held nets that the router names; for A1 it routed clean with nine other nets released, against the thirteen that ``eco_route`` moves (run record "Spare cells and Revision A1", section on the held route). A later base should keep Metal2 off its spare outputs, for example with a routing obstruction over each at the spare step. An antenna on a changed net is mended by a spare diode, never by ``repair_antennas``. Fill is not touched.
 4. Prove it metal only: the script compares every cell, fill included, with the start and fails on any added, removed, moved, resized or turned cell, and reports the layers of the changed nets. Sign-off's ``[frozen]`` table keeps ``base_layers``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``ports`` against the start, with goals of no cell added, removed, resized or moved, and ``equiv`` proves the final netlist against the fix's synthesis. ``make clock_compare`` shows the clock tree identical, and ``make check_spares`` that every spare is still on its master and in its cluster, with the used ones listed.

@@ -348,5 +348,25 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0 router
      - no cell changed
      - 22 spares and 3 spare diodes used
+   * - Release 1.2 build: A0, A1 (attempt 7) and Revision B by one ``make signoff`` in a clean clone (:doc:`spares_a1`)
+     - ``738f3cb``
+     - every stage from synthesis, all three sign-offs and own checks; ``--release`` on A0 and A1
+     - +0.181 / +0.181 / +0.111 (sign-off)
+     - 0 (sign-off)
+     - +0.051 / +0.041 / +0.050 (sign-off, fast)
+     - 0
+     - 0 router, no DRC marker on each
+     - 454,694 / 454,694 / 455,605
+     - A0 as the twentieth run; A1 24 spares used, 63 nets rerouted; Revision B 175 cells changed; A1's clock report skew 0.601 ns slow (missed)
+   * - A1 (attempt 8) and Revision B on it (:doc:`spares_a1`)
+     - ``58acb49``
+     - A1's ECO and GDS with sign-off, ``--release`` and own checks, Revision B's ECO and GDS with sign-off (failed); A0 from the clean run of ``738f3cb``
+     - +0.181 / +0.238 (A1 sign-off / Revision B script)
+     - 0 (sign-off)
+     - +0.050 / +0.049
+     - 0
+     - 0 router, no DRC marker; Revision B failed sign-off antenna on one net
+     - 454,694 / not reported
+     - A1 65 nets rerouted, clock report with A0's figures; Revision B 172 cells changed, not signed off
 
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.

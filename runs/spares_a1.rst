@@ -264,3 +264,5 @@ Attempt 7 was built, with A0 and Revision B, by one ``make signoff RECORD=--reco
 The tree's cells and wires were A0's (sign-off ``frozen`` ``clock_tree`` passed, and ``make clock_compare`` found it identical), so the change came from the extraction. The latest sinks, the register block's flops behind ``u_registers.u_bytes_gate``, arrived 26 ps later, and the clock path showed the trunk net ``clktap_1_1_net`` at 0.267 pF against A0's 0.244. In the extraction, 20.5 fF of that net's coupling was to ``a1_zero_6_11_drive``, the compare's net between clusters, which the router had laid on Metal5 at y = 789 um for 204 um, on the track beside the trunk's Metal5 run at y = 788 um.
 
 Attempt 8 routes the changed nets on Metal2 and Metal3 only (``set_routing_layers -signal Metal2-Metal3`` around each incremental global route), since clock nets route on Metal4 and Metal5 only; the detailed router takes the full range again, since it stops on the other nets' old guides otherwise (``[ERROR DRT-0155] Guide in net _00028_ uses layer Metal4 (8) that is outside the allowed routing range``, in the first try). The script now reads the base's extraction at the start, and fails when ``clk_core``'s latest arrival or spread grows by over 2 ps. A first form of that check, which failed on any single sink moving over 2 ps, stopped on ``u_staging.bank_capture[320..326]``, 7 ps later through 5 fF more on the nets of ``clktap_1_0_3`` and the bank's capture gate. Those flops are neither the latest nor the earliest, and the clock report on that result gave A0's figures within 1 ps (insertion 1.961 ns, skew 0.576, 0.405 and 0.301 ns, SRAM leads of banks 2 and 3 -0.027 and -0.024 ns fast, port registers 1.813 ns), so the check holds the spread and the latest arrival instead. On attempt 8 the worst path through the patched bits has +2.10 ns at the slow corner, and the whole design +0.181 ns setup and +0.050 ns hold on the script's extraction. The router moved 14 other nets' wires, and no net broke the antenna rule.
+
+Revision B made on attempt 8 (commit ``58acb49``, 172 cells changed, setup +0.238 ns and hold +0.049 ns on the script's last round) failed sign-off's antenna check: ``fail nets: 1 nets break an antenna rule: net4010 on Metal2 at mouth_write_1_227/A (ratio 276.01, at most 200.00)``, 28 checks passing otherwise. A1 of attempt 8 itself passed sign-off and ``--release`` (setup +0.181 ns, hold +0.050 ns, 65 nets rerouted) and every own check but A0's SRAM lead and spare spread. There was no time left in this release to rebuild Revision B with the antenna mended and sign it off, so the build keeps attempt 7 (the script of ``738f3cb``), whose three steppings are signed off, and A1's clock report stays 1 ps over on skew (``signoff/pending``). Attempt 8's change is in the history (``58acb49``).

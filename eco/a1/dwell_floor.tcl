@@ -19,23 +19,6 @@ read_sdc $::env(A1_SDC_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# CLOCK ARRIVALS OF THE BASE
-# Every clk_core sink's latest arrival on the base's own extraction, to
-# show the tree's timing unchanged after the fix.
-proc clock_arrivals {} {
-  set arrivals {}
-  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
-    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
-  }
-  return $arrivals
-}
-foreach {corner file} {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} {
-  if {[sta::find_scene $corner] ne "NULL"} {
-    read_spef -corner $corner $base/$file
-  }
-}
-set arrivals_before [clock_arrivals]
-
 # SNAPSHOT
 # Every cell with fill, and every net's wire, to prove the change metal only.
 set cells_before {}
@@ -401,12 +384,6 @@ foreach entry $groups {
 # output gets a new net, and the counter's low bit D inputs move to the
 # patched bits.
 
-# The changed nets route on Metal2 and Metal3 only, below every clock wire
-# (Metal4 and Metal5), and the detailed router then takes the full range
-# again for the other nets' old guides. Routed on Metal5, the compare's net
-# between clusters ran beside a clock trunk for 184 um and added 20 fF to
-# it, which made the register block's flops 26 ps later at the slow corner.
-set_routing_layers -signal Metal2-Metal3
 global_route -start_incremental
 set touched {}
 set nets {}
@@ -466,7 +443,6 @@ foreach net $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/a1_congestion.rpt
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 eco_route a1_route
 
 # ANTENNAS
@@ -478,7 +454,6 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   set mended {}
-  set_routing_layers -signal Metal2-Metal3
   global_route -start_incremental
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [check_antennas -net [$net getName]] == 0} {
@@ -509,7 +484,6 @@ for {set round 0} {$round < 3} {incr round} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   puts "Antennas: spare diodes on [expr {[llength $mended] / 2}] nets: $mended"
   eco_route a1_antenna_$round
 }
@@ -596,34 +570,6 @@ foreach corner {slow typ fast} {
 }
 lappend timing_lines [eco_slack_line "whole"]
 
-# CLOCK ARRIVALS
-# The tree is the base's, so the spread of its sinks' latest arrivals must
-# stay within 2 ps of the base's, and so must the latest arrival itself.
-# Single sinks move a few ps with the coupling of new wires nearby, and the
-# largest moves are reported.
-set clock_limit 0.002
-set arrivals_after [clock_arrivals]
-set clock_lines {}
-dict for {pin after} $arrivals_after {
-  if {![dict exists $arrivals_before $pin]} {
-    lappend failures "clock sink $pin is new"
-    continue
-  }
-  set change [expr {$after - [dict get $arrivals_before $pin]}]
-  lappend clock_lines [list $pin [expr {abs($change)}] $change]
-}
-set clock_lines [lsort -real -decreasing -index 1 $clock_lines]
-set latest_before [tcl::mathfunc::max {*}[dict values $arrivals_before]]
-set latest_after [tcl::mathfunc::max {*}[dict values $arrivals_after]]
-set spread_before [expr {$latest_before - [tcl::mathfunc::min {*}[dict values $arrivals_before]]}]
-set spread_after [expr {$latest_after - [tcl::mathfunc::min {*}[dict values $arrivals_after]]}]
-if {$spread_after - $spread_before > $clock_limit} {
-  lappend failures [format "clk_core's spread of arrivals grew from %.3f to %.3f ns" $spread_before $spread_after]
-}
-if {$latest_after - $latest_before > $clock_limit} {
-  lappend failures [format "clk_core's latest arrival grew from %.3f to %.3f ns" $latest_before $latest_after]
-}
-
 # SLEW OF THE CHANGED NETS
 # Every net whose pins changed stays within the flow's slew target of
 # 0.8 ns at the slow corner (flow/estimates.tcl), since Revision B's repair
@@ -674,12 +620,6 @@ if {[llength $moved_nets] > 20} {
   puts $report "  and [expr {[llength $moved_nets] - 20}] more"
 }
 puts $report "Cells: [dict size $cells_before] before, $cells_after after"
-puts $report ""
-puts $report [format "clk_core's latest arrival %.3f ns and spread %.3f ns, against the base's %.3f and %.3f ns" $latest_after $spread_after $latest_before $spread_before]
-puts $report "Largest changes of a clk_core sink's latest arrival against the base, on the extraction:"
-foreach line [lrange $clock_lines 0 4] {
-  puts $report [format "  %-60s %+7.3f ns" [lindex $line 0] [lindex $line 2]]
-}
 puts $report ""
 puts $report "Slowest slews of the changed nets, slow corner, on the extraction:"
 foreach line [lrange $slew_lines 0 7] {
