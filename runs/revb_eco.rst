@@ -1,6 +1,30 @@
 Revision B by ECO
 =================
 
+On A1 (release 1.2)
+-------------------
+
+The ECO script is release 1.1's, with the macro output buffering and the held trunk routes now shared with A0's last repair (``flow/eco_lib.tcl``). It runs on A1's final database. A first build on A1's sixth attempt stopped in the first repair (``[ERROR RSZ-3006] Failed to insert buffer before loads for net a1_reload_floor_n``), since a net of A1's patch was slower than the flow's 0.8 ns target and its loads were spares; A1 now keeps its nets within that target (run record "Spare cells and Revision A1").
+
+In the clean build of ``738f3cb``, on A1's seventh attempt, ``build/revb/revb_cells.txt`` gives::
+
+    added       87
+    resized      9
+    moved       79
+    removed      0
+    total      175 (limit 1500)
+
+    Added by master: sg13g2_antennanp 46 sg13g2_buf_1 2 sg13g2_buf_2 6 sg13g2_buf_4 1 sg13g2_buf_8 4 sg13g2_dlygate4sd3_1 28
+    round 1   setup slow  -0.096  hold slow   0.057  setup fast   3.235  hold fast  -0.001
+    repair 1  setup slow   0.140  hold slow   0.174  setup fast   3.235  hold fast   0.051
+    round 2   setup slow   0.111  hold slow   0.174  setup fast   3.235  hold fast   0.050
+
+Its sign-off in that run (``--record``) gave ``SIGNOFF PASS kediri_dce-revb: 29 passed``: setup +0.111 ns, hold +0.050 ns, clock pin slew 89 ps, IR 0.09%, 51.9 mW, no DRC marker, 41 added, 9 resized and 83 moved cells by sign-off's count. ``make clock_compare`` finds the clock tree identical to A0's, and scan shift, the four-state check and the views pass. ``signoff run signoff/kediri_dce_revb.toml --release`` then gave ``SIGNOFF PASS kediri_dce-revb: 30 passed; not applicable: lock, rebuilt, levels, faults``.
+
+The clock report, which ``make signoff`` does not run on Revision B, was run on it for the first time in this release. It passes insertion (2.133 ns), the port registers (1.922 ns) and Revision B's 4.2 ns port budgets (0.986 ns of slack at ``fmt_tsegment``), but fails skew at the slow corner (0.691 ns against 0.6) and the SRAM leads of bank 0 (-0.026 ns slow, -0.034 ns fast). The clock cells and nets are A0's, yet the register block's flops behind ``u_registers.u_bytes_gate`` arrive about 170 ps later than on A0. The cause was not found in this release and stands in ``signoff/pending``.
+
+Revision B on A1's eighth attempt (commit ``58acb49``) changed 172 cells (85 added, 8 resized, 79 moved; setup +0.238 ns and hold +0.049 ns on the script's last round), but its sign-off failed the antenna check on one net (``net4010 on Metal2 at mouth_write_1_227/A (ratio 276.01, at most 200.00)``), which the script's own antenna repair had not flagged; its clock report gave the same skew miss (0.680 ns).
+
 On the nineteenth run
 ---------------------
 

@@ -4,21 +4,23 @@ Kediri-DCE is the compression engine and dataset staging buffer of a linear tape
 
 ![Routed block](runs/route_twentieth.png)
 
-The picture shows the routing layers (Metal2 to Metal5 and the TopMetal1 straps) of the twentieth run's GDS, A0 of release 1.2 in progress (scripts of commit `cdf2de9`, RTL of `28110bb`). The macros are the green blocks with their own vertical straps: head table and history 0 along the north edge, history 1 below the match channel, three bank pairs in the east column with 100 um channels, the fourth pair and index 0 on the south edge and index 1 in the south east corner. The placed logic shows as the red wiring between them, and the egress strip runs along the east edge.
+The picture shows the routing layers (Metal2 to Metal5 and the TopMetal1 straps) of the twentieth run's GDS, A0 of release 1.2 (scripts of commit `cdf2de9`, RTL of `28110bb`). The macros are the green blocks with their own vertical straps: head table and history 0 along the north edge, history 1 below the match channel, three bank pairs in the east column with 100 um channels, the fourth pair and index 0 on the south edge and index 1 in the south east corner. The placed logic shows as the red wiring between them, and the egress strip runs along the east edge.
 
-## Release 1.2 in progress
+## Release 1.2, built and signed off, not yet named
 
-Release 1.2 puts spare cells into the base, stepping A0, and makes the dwell floor of the interface (a `STEP_DWELL` below 16 acts as 16) as a metal-only fix on A0's final database, stepping A1; Revision B is then made on A1. Release 1.1 (commit `2622329`) stays the released one: release 1.2 is not named, because A1 and Revision B on A1 have not been signed off yet. What each stepping has reached is below, with the run and commit of each figure.
+Release 1.2 puts spare cells into the base, stepping A0, makes the dwell floor of the interface (a `STEP_DWELL` below 16 acts as 16) as a metal-only fix on A0's final database, stepping A1, and makes Revision B on A1. One `make signoff RECORD=--record` in a clean clone of `738f3cb` built A0, A1 and Revision B, each once, and ran every sign-off and own check on each: all three give SIGNOFF PASS, recorded in `runs/signoff.csv`. Release 1.1 (commit `2622329`) stays the released one. Release 1.2 is not named, because the clock report, the project's measure of the specification's clock targets, misses on every stepping (below and in `signoff/pending`).
 
-| stepping | built from | state |
-|---|---|---|
-| A0 | this repository's RTL and flow, the twentieth run | built to GDS; SIGNOFF PASS (28 checks), and the own checks pass except the SRAM clock lead of banks 2 and 3 (0.027 ns late at the fast corner) and one spare 3.7 um beyond its cluster bound, both in `signoff/pending` |
-| A1 | A0's final database, `eco/a1/dwell_floor.tcl`, RTL and bench patches in `eco/a1/` | RTL and bench patches pass their runs; the metal-only ECO builds, routes and holds every cell, but misses setup by 0.76 ns at the slow corner, so A1 is not built on the final A0 and not signed off |
-| Revision B | A1's final database, `eco/revb.tcl` | not built on A1 yet; release 1.1's Revision B on the nineteenth run stays the signed-off one |
+| stepping | built from | sign-off (`738f3cb`) | own checks |
+|---|---|---|---|
+| A0 | this repository's RTL and flow, the twentieth run | SIGNOFF PASS (28 checks) and `--release` (29) | pass except the SRAM clock lead of banks 2 and 3 (0.027 ns late at the fast corner) and one spare 3.7 um beyond its cluster bound |
+| A1 | A0's final database, `eco/a1/dwell_floor.tcl` (the seventh attempt), RTL and bench patches in `eco/a1/` | SIGNOFF PASS (29 checks, `frozen` and `equiv` against A1's RTL among them) and `--release` (30) | pass except the clock report (skew 0.601 ns at the slow corner against 0.6, SRAM lead of bank 2 0.039 ns late at the fast corner) and A0's spare spread |
+| Revision B | A1's final database, `eco/revb.tcl` | SIGNOFF PASS (29 checks); `--release` (30) | pass (clock tree identical to A0's, scan shift, four-state, views); the clock report, which `make signoff` does not run here, misses skew (0.691 ns) |
+
+`make signoff` ends with `signoff: failed: clock_report check_spares clock_report check_spares`, since it lists every own check that failed, and those two fail on A0 and on A1, which keeps A0's cells. A1's skew miss comes from one net of the fix that runs 184 um beside a clock trunk on Metal5. Routing the fix's nets below the clock wires (commit `58acb49`, the eighth attempt) gave A0's clock figures within 1 ps and passed A1's sign-off and `--release`, but Revision B made on it failed sign-off's antenna check on one net, and there was no time left to mend and sign it off, so this commit builds the seventh attempt (run record "Spare cells and Revision A1").
 
 ## Targets and results
 
-Figures of A0 come from the twentieth run (`runs/spares_a1.rst`), built by make in a clone of this repository from the RTL of `28110bb`, each stage rebuilt from its committed inputs when they changed, the last repair and final stage at `cdf2de9`; its sign-off and own checks ran there as `make signoff` runs them for A0 (`signoff run signoff/kediri_dce.toml --record`), recorded in `runs/signoff.csv`. Release 1.1's figures (nineteenth run, `100fd93`) are in brackets where they changed. The layout of the twentieth run is that of commit `cdf2de9`; its sign-off and own checks ran at `0ffbf84`, which changes none of the flow's stage inputs. A1's figures below come from its bench runs (`make dwell_floor_bench` and `signoff run --only design,bench,coverage,mutants` on A1's design, `9ad29cc`) and from its five ECO attempts (`7b7ab64` to `3fc0e5d`, `runs/spares_a1.rst`).
+Figures of A0 come from the twentieth run (`runs/spares_a1.rst`), whose layout is that of commit `cdf2de9` (RTL of `28110bb`); the clean build of release 1.2 at `738f3cb` rebuilt it from synthesis with the same sign-off figures (`runs/signoff.csv` unchanged by its recorded run). Release 1.1's figures (nineteenth run, `100fd93`) are in brackets where they changed. The figures of A1 and Revision B follow the table.
 
 | target | specification | A0 measured | run, commit |
 |---|---|---|---|
@@ -47,7 +49,21 @@ Figures of A0 come from the twentieth run (`runs/spares_a1.rst`), built by make 
 | spare cells | about 1.5 to 2% of the placed cells, a cluster within a stated distance of every logic cell | 455 spares (1.9% of 23,476) in 35 clusters, 105 tie cells; on the final layout 99% of the 19,508 logic cells within 248 um of a cluster and the farthest at 354 um (350 um at global placement by the placement rule) | `flow/spares.tcl`, `make check_spares`, twentieth run, `cdf2de9` |
 | sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, none open; own checks pass except the two rows of `signoff/pending` | twentieth run, `cdf2de9` |
 
-A1's figures so far: the dwell floor run fails on A0's RTL and passes on A1's (`make dwell_floor_bench`: 282 step changes under the floor, A0 stopped at 60 ns between changes against 113 ns); A1's bench, coverage and mutants pass their bars (lines 99.55%, branches 98.72%, mutants 27 of 30 and control 17 of 20, the new survivor 96 proven invisible). The metal-only ECO builds the floor from 25 spare cells with no cell added, removed, moved or resized. Its best routed result misses setup by 0.76 ns at the slow corner, in series with the dwell counter's decrement (five attempts in `runs/spares_a1.rst`), so A1 has no final database yet, and its sign-off, Revision B on it, the release bars and one `make signoff` over the three steppings have not run.
+A1 and Revision B, from the clean build of `738f3cb` (sign-off, `runs/signoff.csv`, and own checks; `runs/spares_a1.rst` and `runs/revb_eco.rst`):
+
+| figure | specification | A1 | Revision B |
+|---|---|---|---|
+| change against its base | A1 metal only; Revision B at most 1,500 cells | no cell added, removed, moved or resized (sign-off `frozen`), 63 nets rerouted, 24 spares used | 175 cells by the script's count (87 added, 9 resized, 79 moved), 133 by sign-off's |
+| logic against its RTL | equivalent | `equiv` passes against A1's RTL | `equiv` passes against A1's RTL |
+| dwell floor run | fails on A0's RTL, passes on A1's | `make dwell_floor_bench`: fails on A0 (60 ns between changes against 113 ns) and passes on A1 (282 changes over 19 swings, `STEP_DWELL` 0, 1, 15, 16 and 17) | as A1 |
+| coverage and mutants on A1's RTL | 90%, and the mutant bars | lines 99.6%, branches 98.7%; mutants 27 of 30 and control 17 of 20, survivor 96 proven invisible | as A1 |
+| setup, every mode and corner | not negative | +0.181 ns (slow); +2.11 ns through the patch | +0.111 ns (slow) |
+| hold, every mode and corner | not negative | +0.041 ns (fast) | +0.050 ns (fast) |
+| clock tree | A0's | identical (`make clock_compare`, sign-off `frozen` `clock_tree`); clock report insertion 1.986 ns, skew 0.601 ns slow (missed by 1 ps, pending), 0.423 typical and 0.314 fast, port registers 1.813 ns, SRAM lead of bank 2 -0.039 ns fast (pending) | identical (`make clock_compare`); clock report skew 0.691 ns slow (missed, pending), insertion 2.133 ns, port registers 1.922 ns |
+| host and egress port budgets | 4.2 ns (Revision B) | not required | pass, 0.986 ns of slack at `fmt_tsegment` (own clock report) |
+| scan shift, four-state, views | pass | scan shift 8 chains, 3,569 flops; no unknown after reset; views pass | scan shift 8 chains, 3,569 flops; no unknown after reset; views pass |
+| DRC, LVS, IR, power | no marker, clean, at most 3% | 0 markers, LVS clean, IR 0.08% (0.90 mV), 51.8 mW | 0 markers, LVS clean, IR 0.09% (1.04 mV), 51.9 mW |
+| sign-off | SIGNOFF PASS and `--release` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 |
 
 ## What is closed and what is open
 
@@ -55,19 +71,23 @@ Closed:
 - the specification and interface (`doc/`), the reference model and decoder (`model/`), the RTL (`rtl/`), the self-checking bench (`tb/`), coverage and mutants with every survivor proven invisible at the ports (`make mutant_proofs`, seven proofs, the last for A1's survivor 96);
 - the flow from synthesis to GDS with the designed clock tree and, new in A0, spare cells: 35 clusters of 13 cells (inverters, NAND2, NOR2, AND2 or OR2, AOI21 or OAI21, MUX2, XOR2 or XNOR2, a buffer, a scan flop and a diode) made after global placement, spare flops on `clk_core` and on the chains (`flow/spares.tcl`, `make check_spares`);
 - the clock tree's placement faults that the spares exposed: clock groups split where they cross a macro, no group of one flop, the builder's dummy loads kept off macros, SRAM heads aimed at 0.15 ns (trials 1 to 6 in `runs/spares_a1.rst`);
-- the dwell floor in the specification, A1's RTL and bench patches, the run that fails on A0 and passes on A1 (`make dwell_floor_bench`), the comparison of A0's and A1's synthesis by register (`make a1_changes`), and the metal fix procedure in `doc/integration.rst`.
+- the dwell floor in the specification, A1's RTL and bench patches, the run that fails on A0 and passes on A1 (`make dwell_floor_bench`), the comparison of A0's and A1's synthesis by register (`make a1_changes`), and the metal fix procedure in `doc/integration.rst`;
+- A1 as a metal-only fix from 24 spares at the dwell counter's D inputs, in parallel with A0's reload logic, every changed net within the flow's 0.8 ns slew target, signed off with `frozen` and `equiv` and `--release` (attempts in `runs/spares_a1.rst`);
+- Revision B on A1, and one `make signoff` from a clean clone that built A0, A1 and Revision B and gave SIGNOFF PASS on each (at `738f3cb`).
 
 Open:
-- A1's timing: -0.76 ns at the slow corner at best after five attempts (`runs/spares_a1.rst`), and with it A1's final database and sign-off, Revision B on A1 and its sign-off, `signoff run --release` on the three configurations and one `make signoff` over all three steppings; release 1.2 is not named;
-- A1's route is not confined to the changed nets: three attempts to hold every other wire left 21 to 49 violations at spare and load pins, so the script routes as a repair does, and the cells alone are held (`base_layers`);
-- the SRAM clock lead of banks 2 and 3 on A0 (0.027 ns late at the fast corner), since the last repair moves an SRAM head up a trunk level only in its first pass (`signoff/pending`);
-- one spare 53.7 um from its cluster's middle against the check's 50 um, since spares are placed, not fixed, and the later legalizations move them (`signoff/pending`);
+- release 1.2 is not named, since the clock report misses on every stepping: SRAM leads on A0 and A1, skew on A1 (0.601 ns) and on Revision B (0.691 ns);
+- A1's skew miss: one net of the fix couples 20.5 fF into a clock trunk; routing the fix below the clock wires (`58acb49`) cured it, but Revision B on that A1 failed sign-off's antenna check on one net (ratio 276 against 200), which was not mended in this release;
+- Revision B's skew miss: its clock cells and nets are A0's, yet the register block's flops arrive about 170 ps later; the cause is not found, and `make signoff` does not run the clock report on Revision B;
+- the SRAM clock lead of banks 2 and 3 on A0 and A1 (0.027 ns late at the fast corner), since the last repair moves an SRAM head up a trunk level only in its first pass, and A0 is frozen (`signoff/pending`); `make signoff` therefore ends with `clock_report` failed for A0 and A1;
+- one spare 53.7 um from its cluster's middle against the check's 50 um, on A0 and A1, since spares are placed, not fixed, and the later legalizations move them (`signoff/pending`); `make signoff` therefore ends with `check_spares` failed for A0 and A1;
+- A1's route is not confined to the changed nets: the router moves 13 other nets' wires to make room. With every other wire held, six spare outputs have no access, because A0's router ran other nets' Metal2 over them while they were open; the held route (`eco/a1/held_route.tcl`) routed clean with nine nets released. A later base should keep Metal2 off its spare outputs;
 - the trunk rule of twice the width and spacing is judged at global route but left out of the final layout, because the detailed router left 21 of its nets open;
 - 20 nets detoured at global route, 2 of them clock nets (27 and 6 in release 1.1).
 
 ## Release 1.1 and Revision B
 
-Release 1.1 (commit `2622329`, the nineteenth run) is the released design: both its revisions give SIGNOFF PASS and pass `signoff run --release`, recorded in `runs/signoff.csv` and `runs/revb_eco.rst`. Its flow is in the history; this state of main builds A0 with spares instead. Revision B is an ECO (`eco/revb.tcl`): host and egress port budgets of 4.2 ns (`constraints/kediri_dce_revb.sdc`) and the `fmt_` pins moved to the south half of the east edge, with no clock cell or macro changed and at most 1,500 cells added, resized or moved. Its configuration now takes A1's design description, synthesis and final database, and its last repair shares the macro output buffering and the held trunk routes of `flow/eco_lib.tcl` with A0's.
+Release 1.1 (commit `2622329`, the nineteenth run) is the released design: both its revisions give SIGNOFF PASS and pass `signoff run --release`, recorded in `runs/revb_eco.rst` and in the history of `runs/signoff.csv`, which now holds release 1.2's steppings. Its flow is in the history; this state of main builds A0 with spares instead. Revision B is an ECO (`eco/revb.tcl`): host and egress port budgets of 4.2 ns (`constraints/kediri_dce_revb.sdc`) and the `fmt_` pins moved to the south half of the east edge, with no clock cell or macro changed and at most 1,500 cells added, resized or moved. Its configuration now takes A1's design description, synthesis and final database, and its last repair shares the macro output buffering and the held trunk routes of `flow/eco_lib.tcl` with A0's.
 
 ## RTL freeze
 
@@ -83,7 +103,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs and the four-state check. It took 15 minutes on an idle 15-core machine and 22 to 34 minutes shared with other runs.
 
-`make signoff` builds A0 to GDS and starts its sign-off and own checks (`check_layout`, `clock_report`, `scan_shift`, `fsm`, `xcheck`, `xcheck_netlist`, `views`, `check_spares`, `cell_kinds`, each with its damage tests), then builds A1 and Revision B on it, each once, starting each stepping's sign-off as its GDS exists, runs A1's and Revision B's own checks (`a1_changes`, `clock_report`, `clock_compare`, `check_spares`, `scan_shift`, `xcheck_netlist`, `views`, `dwell_floor_bench`) and lists every check that failed at the end. `make signoff RECORD=--record` renews `runs/signoff.csv`. On this state it stops at A1's setup miss, so A1 and Revision B are reported failed. A0's stages and sign-off took about 70 and 28 minutes on 8 threads.
+`make signoff` builds A0 to GDS and starts its sign-off and own checks (`check_layout`, `clock_report`, `scan_shift`, `fsm`, `xcheck`, `xcheck_netlist`, `views`, `check_spares`, `cell_kinds`, each with its damage tests), then builds A1 and Revision B on it, each once, starting each stepping's sign-off as its GDS exists, runs A1's and Revision B's own checks (`a1_changes`, `clock_report`, `clock_compare`, `check_spares`, `scan_shift`, `xcheck_netlist`, `views`, `dwell_floor_bench`) and lists every check that failed at the end. `make signoff RECORD=--record` renews `runs/signoff.csv`. In the clean build of `738f3cb` it took 2 h 57 min on 8 threads, with other runs beside it, and ended with `signoff: failed: clock_report check_spares clock_report check_spares`, the two open own checks of A0 and A1; every sign-off passed. The sign-off command does not take `--release` and `--record` in one run, so a release run follows a recorded one.
 
 A1: `make a1` applies the patches of `eco/a1/` to a copy (`make a1_source`), synthesizes it (`make a1_synth`), runs the metal-only ECO on A0's final database (`BASE_A0=` another results folder) and writes GDS; `make a1_changes` compares A0's and A1's synthesis by register; `make dwell_floor_bench` runs the dwell floor run on A0's RTL, where it must fail, and on A1's; `make spares_near SPARES_AT="x y"` lists free spares near a point. Revision B: `make revb` runs the ECO on A1's final database (`BASE=` another results folder), `make revb_signoff` signs it off, and `make clock_compare REVB_ODB=` compares a stepping's clock tree with A0's. `make views` writes the hand-off views of a stepping (`VIEW_RESULTS=`, `VIEW_SDC=`, `VIEW_OUT=`), and `make xcheck_netlist NETLIST=` runs the four-state check on a final netlist. Each ECO stage has a stamp of its inputs, so that it is redone only when they change.
 
