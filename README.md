@@ -8,7 +8,7 @@ The picture shows the routing layers (Metal2 to Metal5 and the TopMetal1 straps)
 
 ## Release 1.2, built and signed off, not yet named
 
-Release 1.2 puts spare cells into the base, stepping A0, makes the dwell floor of the interface (a `STEP_DWELL` below 16 acts as 16) as a metal-only fix on A0's final database, stepping A1, and makes Revision B on A1. One `make signoff RECORD=--record` in a clean clone of `738f3cb` built A0, A1 and Revision B, each once, and ran every sign-off and own check on each: all three give SIGNOFF PASS, recorded in `runs/signoff.csv`. Release 1.1 (commit `2622329`) stays the released one. Release 1.2 is not named, because the clock report, the project's measure of the specification's clock targets, misses on every stepping (below and in `signoff/pending`).
+Release 1.2 puts spare cells into the base, stepping A0, makes the dwell floor of the interface (a `STEP_DWELL` below 16 acts as 16) as a metal-only fix on A0's final database, stepping A1, and makes Revision B on A1. One `make signoff RECORD=--record` in a clean clone of `738f3cb` built A0, A1 and Revision B, each once, and ran every sign-off and own check on each: all three give SIGNOFF PASS, recorded in `runs/signoff.csv`, and all three then passed `signoff run --release`. Release 1.1 (commit `2622329`) stays the released one. Release 1.2 is not named, because the clock report, the project's measure of the specification's clock targets, misses on every stepping (below and in `signoff/pending`).
 
 | stepping | built from | sign-off (`738f3cb`) | own checks |
 |---|---|---|---|
