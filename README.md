@@ -51,19 +51,19 @@ Figures of A0 come from the twentieth run (`runs/spares_a1.rst`), whose layout i
 
 A1 and Revision B, from the clean build of `738f3cb` (sign-off, `runs/signoff.csv`, and own checks; `runs/spares_a1.rst` and `runs/revb_eco.rst`):
 
-| figure | specification | A1 | Revision B |
-|---|---|---|---|
-| change against its base | A1 metal only; Revision B at most 1,500 cells | no cell added, removed, moved or resized (sign-off `frozen`), 63 nets rerouted, 24 spares used | 175 cells by the script's count (87 added, 9 resized, 79 moved), 133 by sign-off's |
-| logic against its RTL | equivalent | `equiv` passes against A1's RTL | `equiv` passes against A1's RTL |
-| dwell floor run | fails on A0's RTL, passes on A1's | `make dwell_floor_bench`: fails on A0 (60 ns between changes against 113 ns) and passes on A1 (282 changes over 19 swings, `STEP_DWELL` 0, 1, 15, 16 and 17) | as A1 |
-| coverage and mutants on A1's RTL | 90%, and the mutant bars | lines 99.6%, branches 98.7%; mutants 27 of 30 and control 17 of 20, survivor 96 proven invisible | as A1 |
-| setup, every mode and corner | not negative | +0.181 ns (slow); +2.11 ns through the patch | +0.111 ns (slow) |
-| hold, every mode and corner | not negative | +0.041 ns (fast) | +0.050 ns (fast) |
-| clock tree | A0's | identical (`make clock_compare`, sign-off `frozen` `clock_tree`); clock report insertion 1.986 ns, skew 0.601 ns slow (missed by 1 ps, pending), 0.423 typical and 0.314 fast, port registers 1.813 ns, SRAM lead of bank 2 -0.039 ns fast (pending) | identical (`make clock_compare`); clock report skew 0.691 ns slow (missed, pending), insertion 2.133 ns, port registers 1.922 ns |
-| host and egress port budgets | 4.2 ns (Revision B) | not required | pass, 0.986 ns of slack at `fmt_tsegment` (own clock report) |
-| scan shift, four-state, views | pass | scan shift 8 chains, 3,569 flops; no unknown after reset; views pass | scan shift 8 chains, 3,569 flops; no unknown after reset; views pass |
-| DRC, LVS, IR, power | no marker, clean, at most 3% | 0 markers, LVS clean, IR 0.08% (0.90 mV), 51.8 mW | 0 markers, LVS clean, IR 0.09% (1.04 mV), 51.9 mW |
-| sign-off | SIGNOFF PASS and `--release` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 |
+| figure | specification | A1 | Revision B | run, commit |
+|---|---|---|---|---|
+| change against its base | A1 metal only; Revision B at most 1,500 cells | no cell added, removed, moved or resized (sign-off `frozen`), 63 nets rerouted, 24 spares used | 175 cells by the script's count (87 added, 9 resized, 79 moved), 133 by sign-off's | sign-off frozen; `revb_cells.txt` and sign-off (Revision B), clean build, `738f3cb` |
+| logic against its RTL | equivalent | `equiv` passes against A1's RTL | `equiv` passes against A1's RTL | sign-off equiv, clean build, `738f3cb` |
+| dwell floor run | fails on A0's RTL, passes on A1's | `make dwell_floor_bench`: fails on A0 (60 ns between changes against 113 ns) and passes on A1 (282 changes over 19 swings, `STEP_DWELL` 0, 1, 15, 16 and 17) | as A1 | `make dwell_floor_bench`, clean build, `738f3cb` |
+| coverage and mutants on A1's RTL | 90%, and the mutant bars | lines 99.6%, branches 98.7%; mutants 27 of 30 and control 17 of 20, survivor 96 proven invisible | as A1 | sign-off coverage and mutants (A1), clean build, `738f3cb` |
+| setup, every mode and corner | not negative | +0.181 ns (slow); +2.11 ns through the patch | +0.111 ns (slow) | sign-off slack; patch from `a1_changes.txt`, clean build, `738f3cb` |
+| hold, every mode and corner | not negative | +0.041 ns (fast) | +0.050 ns (fast) | sign-off slack, clean build, `738f3cb` |
+| clock tree | A0's | identical (`make clock_compare`, sign-off `frozen` `clock_tree`); clock report insertion 1.986 ns, skew 0.601 ns slow (missed by 1 ps, pending), 0.423 typical and 0.314 fast, port registers 1.813 ns, SRAM lead of bank 2 -0.039 ns fast (pending) | identical (`make clock_compare`); clock report skew 0.691 ns slow (missed, pending), insertion 2.133 ns, port registers 1.922 ns | `make clock_compare`, `make clock_report`, clean build, `738f3cb` |
+| host and egress port budgets | 4.2 ns (Revision B) | not required | pass, 0.986 ns of slack at `fmt_tsegment` (own clock report) | `make clock_report` on Revision B, clean build, `738f3cb` |
+| scan shift, four-state, views | pass | scan shift 8 chains, 3,569 flops; no unknown after reset; views pass | scan shift 8 chains, 3,569 flops; no unknown after reset; views pass | `make scan_shift`, `xcheck_netlist`, `views`, clean build, `738f3cb` |
+| DRC, LVS, IR, power | no marker, clean, at most 3% | 0 markers, LVS clean, IR 0.08% (0.90 mV), 51.8 mW | 0 markers, LVS clean, IR 0.09% (1.04 mV), 51.9 mW | sign-off drc, lvs, ir, power, clean build, `738f3cb` |
+| sign-off | SIGNOFF PASS and `--release` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 | clean build and `--release` runs, `738f3cb` |
 
 ## What is closed and what is open
 
