@@ -49,6 +49,7 @@ Clocks
 
 - ``clk_core`` runs at 120 MHz and ``clk_servo`` at 50 MHz, with no phase relation between them. In scan shift both run at 25 MHz.
 - Both clocks must run while their resets are low.
+- ``clk_servo`` may stop while ``rst_servo_n`` is high. The core does not notice, and once the clock runs again the servo outputs show the core's step and status within 10 ``clk_servo`` cycles, the step possibly more than one step away from the last one shown.
 - Port timing assumes an ``sg13g2_buf_4`` driving each input, clocks included, and a 20 fF load on each output.
 - The ``host_`` and ``fmt_`` budgets count from the mean clock arrival at our port registers, which the Liberty view carries. The chip clocks its host and formatter interface registers to that arrival.
 - The specification limits the clock arrival at our port registers to 2.5 ns at the slow corner, so that a chip that times from its clock root would still meet Revision B's 4.2 ns. The nineteenth run clocks them at 1.68 to 2.00 ns. Timed from the clock root with 4.2 ns port delays, every port meets its budget, the worst (``fmt_tdata[44]``) with 1.066 ns to spare.
@@ -97,7 +98,7 @@ The host DMA engine and the formatter firmware must follow the rules of :doc:`in
 - The host keeps each record and file mark until the formatter reports it in a closed dataset, and after a link loss resends from the first unreported one with its configuration written again.
 - The formatter returns credits on ``fmt_credit``, keeps at most 255 outstanding, collects both segments at once by ``fmt_tsegment``, and reports records to the host.
 - When ``fmt_link_up`` falls, the formatter takes back all credits, drops its open datasets and discards the pieces of records whose END is not in a closed dataset.
-- The formatter's dataset-close timer may rely on the specification's 26-cycle flush bound. The bound holds while credits are present and no status read is answered between the record's last beat and its last word.
+- The formatter's dataset-close timer may rely on the specification's 26-cycle flush bound. The bound holds for a flushed record with nothing queued ahead of it (no earlier data word or trailer unsent), while credits are present and no status read is answered between the record's last beat and its last word. A record that needs a segment whose trailer is still pending waits until that trailer has been sent.
 
 Servo controller
 ----------------

@@ -273,7 +273,7 @@ The block fills segments 0 and 1 alternately, from segment 0 after every core re
 - A segment's data words come first, the last one with ``fmt_tlast``.
 - After its last data word, the segment's entries follow as index words in entry order, numbered from 0, the last one with ``fmt_tlast``.
 - Data words of the next segment may come before or between these index words. ``fmt_tsegment`` tells them apart, and the formatter collects both segments at once.
-- With nothing else to send, the first index word of a trailer leaves 6 cycles after the segment's last data word, and then 4 index words leave in every 5 cycles.
+- With nothing else to send, the first index word of a trailer leaves the ports 5 cycles after the segment's last data word, and then 4 index words leave in every 5 cycles.
 - A segment takes new words only after its last data word and its trailer have been sent.
 
 Index entries
@@ -388,7 +388,7 @@ Registers are 16 bits wide and are reached by configuration commands. Unlisted a
      - 0
      - Reserved-type beats dropped, wrapping at 16 bits
 
-A segment is busy from its first data word until its trailer has been sent. Pass-through is active from a switch to scheme 2 until the switch back or the end of that record. ``CONTROL`` is sampled at the start of each record and acts from the next record. The ``STEP_`` registers act on the buffer manager from the cycle after the write.
+A segment is busy from its first data word or index entry until its trailer has been sent. Pass-through is active from a switch to scheme 2 until the switch back or the end of that record. ``CONTROL`` is sampled at the start of each record and acts from the next record. The ``STEP_`` registers act on the buffer manager from the cycle after the write.
 
 Speed step and status
 ---------------------
