@@ -349,7 +349,7 @@ SIGNOFF_CHECKS = check_layout test_check_layout clock_report test_clock_report s
 	check_spares test_check_spares cell_kinds
 A1_CHECKS = "a1_changes" "clock_report CLOCK_ODB=$(A1_ODB_BUILT)" "clock_compare REVB_ODB=$(A1_ODB_BUILT) CLOCK_COMPARE_REPORT=$(A1)/clock_compare.txt" \
 	"check_spares SPARES_ODB=$(A1_ODB_BUILT)" "scan_shift SCAN_ODB=$(A1_ODB_BUILT)" "xcheck_netlist NETLIST=$(A1)/results/6_final.v" \
-	"views VIEW_RESULTS=$(A1)/results VIEW_OUT=$(CURDIR)/build/views/a1" "dwell_floor_bench"
+	"views VIEW_RESULTS=$(A1)/results VIEW_OUT=$(CURDIR)/build/views/a1" "a1_bench"
 REVB_CHECKS = "clock_compare REVB_ODB=$(REVB_ODB_BUILT)" "test_clock_compare" \
 	"scan_shift SCAN_ODB=$(REVB_ODB_BUILT)" "xcheck_netlist NETLIST=$(REVB)/results/6_final.v" \
 	"views VIEW_RESULTS=$(REVB)/results VIEW_SDC=$(CURDIR)/constraints/kediri_dce_revb.sdc VIEW_OUT=$(CURDIR)/build/views/revb"
@@ -485,9 +485,11 @@ views:
 	$(MAKE) --no-print-directory check_views VIEW_RESULTS=$(VIEW_RESULTS)
 
 # The abstract against the final layout, each Liberty model alone in sta
-# against the abstract, and each mode's SDC on the netlist in sta.
+# against the abstract, each mode's SDC on the netlist in sta, and each
+# corner's SPEF against sign-off's parasitics by the clock arrival at the
+# port registers, one corner a session.
 check_views:
-	@failed=0; \
+	@failed=0; rm -f $(VIEW_DIR)/logs/timing_*.log; \
 	$(VIEW) RUN_SCRIPT=$(CURDIR)/scripts/view_check_lef.tcl RUN_LOG_NAME_STEM=check_lef \
 		> /dev/null 2>&1 || failed=1; \
 	$(VIEW_STA) RUN_SCRIPT=$(CURDIR)/scripts/view_check_liberty.tcl RUN_LOG_NAME_STEM=check_liberty \
@@ -496,8 +498,16 @@ check_views:
 		$(VIEW_STA) RUN_SCRIPT=$(CURDIR)/scripts/view_check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_$$mode \
 			VIEW_MODE=$$mode > /dev/null 2>&1 || failed=1; \
 	done; \
+	for corner in slow typ fast; do \
+		for basis in signoff view; do \
+			$(VIEW) RUN_SCRIPT=$(CURDIR)/scripts/view_check_timing.tcl RUN_LOG_NAME_STEM=timing_$${basis}_$$corner \
+				VIEW_CORNER=$$corner VIEW_CHECK_BASIS=$$basis VIEW_TIMING_SDC=$(VIEW_DIR)/kediri_dce_models.sdc \
+				> /dev/null 2>&1 || { failed=1; break; }; \
+		done; \
+	done; \
 	cat $(VIEW_DIR)/logs/check_lef.log $(VIEW_DIR)/logs/check_liberty.log \
-		$(VIEW_DIR)/logs/check_sdc_func.log $(VIEW_DIR)/logs/check_sdc_shift.log | grep -E "^(pass|FAIL)  "; \
+		$(VIEW_DIR)/logs/check_sdc_func.log $(VIEW_DIR)/logs/check_sdc_shift.log \
+		$(VIEW_DIR)/logs/timing_view_*.log | grep -E "^(pass|FAIL)  "; \
 	if [ $$failed -ne 0 ]; then echo "check_views: FAIL"; exit 1; fi; \
 	echo "check_views: pass"
 
@@ -508,7 +518,8 @@ test_views:
 		case=$$(basename $$test .tcl); \
 		rm -rf build/$$case && mkdir -p build/$$case && \
 		cp $(VIEW_DIR)/kediri_dce.lef $(VIEW_DIR)/kediri_dce.v $(VIEW_DIR)/kediri_dce_*.lib \
-			$(VIEW_DIR)/kediri_dce_func.sdc $(VIEW_DIR)/kediri_dce_shift.sdc build/$$case/ && \
+			$(VIEW_DIR)/kediri_dce_func.sdc $(VIEW_DIR)/kediri_dce_shift.sdc \
+			$(VIEW_DIR)/kediri_dce_models.sdc $(VIEW_DIR)/kediri_dce_*.spef build/$$case/ && \
 		tclsh $$test build/$$case || { echo "$$case: the damage could not be applied"; exit 1; }; \
 		$(MAKE) --no-print-directory check_views VIEW_RESULTS=$(VIEW_RESULTS) VIEW_OUT=build/$$case > build/$$case.log 2>&1; \
 		if grep -q "^FAIL  $${case#views_} " build/$$case.log && grep -q "^check_views: FAIL" build/$$case.log; then \
@@ -547,7 +558,7 @@ A1_SYNTH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(A1_VERILOG)"
 A1_ECO_INPUTS = eco/a1/dwell_floor.tcl flow/eco_lib.tcl flow/extract.tcl flow/fastroute.tcl scripts/scale_spef.py $(A1_SDC) $(FLOW_FILES)
 
-.PHONY: a1 a1_source a1_synth a1_changes a1_eco a1_final a1_signoff dwell_floor_bench
+.PHONY: a1 a1_source a1_synth a1_changes a1_eco a1_final a1_signoff a1_bench
 
 a1: a1_final
 
@@ -557,8 +568,10 @@ a1_source:
 		&& for patch in $(A1_PATCHES); do patch -d $(A1_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done \
 		&& python3 eco/a1/design.py design.json build/a1/source > $(A1_SOURCE)/design.json)
 
+# Keyed on A1's RTL alone, so that a change of the bench leaves the
+# synthesis and the layout built on it as they are.
 a1_synth: a1_source
-	$(call stamped,a1_synth,$(STAMPS)/a1_source,flow/synth.tcl $(FLOW_FILES),$(A1)/synth/results/1_2_yosys.v, \
+	$(call stamped,a1_synth,,$(A1_VERILOG) flow/synth.tcl $(FLOW_FILES),$(A1)/synth/results/1_2_yosys.v, \
 		$(A1_SYNTH_ORFS) do-yosys)
 
 # BASE_A0 names the database that A1 is made on, by default this checkout's
@@ -576,12 +589,16 @@ a1_eco: $(A1_BASE_BUILD) a1_synth
 a1_final: a1_eco
 	$(call stamped,a1_final,$(STAMPS)/a1_eco,$(FINAL_INPUTS),$(A1)/results/6_final.gds,$(A1_ORFS) do-finish do-gds)
 
-# A1's bench run of the dwell floor on A0's RTL, where it must fail, and on
-# A1's, where it must pass.
-dwell_floor_bench: a1_source
+# A1's bench runs of its fixes on A0's RTL, where each must fail with the
+# error that its fix mends, and on A1's, where each must pass.
+A1_BENCH_RUNS = "dwell_floor:servo_speed_step changed" \
+	"reset_ports:fmt_tvalid changed to 0" \
+	"reset_status:servo_status\[1\] is 0, staging must show empty"
+
+a1_bench: a1_source
 	rm -rf $(A1)/a0_bench && mkdir -p $(A1)/a0_bench && cp -r rtl tb model $(A1)/a0_bench/
 	patch -d $(A1)/a0_bench -p1 --quiet --no-backup-if-mismatch < eco/a1/bench.patch
-	python3 scripts/dwell_floor_bench.py --design design.json --a0 $(A1)/a0_bench --a1 $(A1_SOURCE) --work $(A1)/dwell_floor_bench
+	python3 scripts/a1_bench.py --design design.json --a0 $(A1)/a0_bench --a1 $(A1_SOURCE) --work $(A1)/a1_bench $(A1_BENCH_RUNS)
 
 # Registers and named nets of the base's synthesis that A1's synthesis
 # does not match, from a pairwise proof of the two netlists by name.

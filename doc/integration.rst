@@ -3,7 +3,7 @@ Kediri-DCE integration notes
 
 Kediri-DCE is delivered as one hard block, ``kediri_dce``, with 150 signal pins and its supply on TopMetal1. It sits between the host DMA engine on its west side and the tape formatter on its east side, and the servo controller reads its north pins. The die is 2,555.52 by 1,277.64 um, fixed at RTL freeze. Ports and protocols are specified in :doc:`interface`. These notes give what the chip must provide.
 
-For each revision ``make views`` gives GDS, LEF (an abstract with pins and blockages), Liberty timing models at the slow, typical and fast corners (each written in a session of its own from the SDC without its driving cells), the netlist, SPEF at each corner and the SDC of each mode. The three SPEF files come from the kit's one set of extraction rules, which has no corner models. The Liberty models cover the func mode only.
+For each revision ``make views`` gives GDS, LEF (an abstract with pins and blockages), Liberty timing models at the slow, typical and fast corners (each written in a session of its own from the SDC without its driving cells), the netlist, SPEF at each corner and the SDC of each mode. The three SPEF files come from the kit's one set of extraction rules, which has no corner models, with capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off scales it, and the Liberty models and each mode's mean-arrival reference are derived from them. The views' check compares the clock arrival at the port registers on each SPEF file with the arrival on sign-off's parasitics. The Liberty models cover the func mode only.
 
 What was run for these notes: sign-off in func and shift on the nineteenth run's layout and on Revision B's, the own clock report, the scan shift on both final netlists, the four-state check on the RTL and on both final netlists, and ``make views`` with its own read-back checks for both revisions. Chip-level timing with these views was not run. Sign-off and the own clock report pass on both revisions, with the figures below. The GDS holds no metal or active fill (the flow's density fill step leaves the database unchanged), and sign-off did not check density: the chip's fill must cover the block's area.
 

@@ -423,12 +423,12 @@ On A0 the same holds only while the host keeps ``STEP_DWELL`` at 16 or more, sin
    * - 3
      - Pass-through active
 
-Each status bit follows its level within 4 ``clk_servo`` cycles. A level that lasts less than one ``clk_servo`` cycle may be missed.
+Each status bit follows its level within 4 ``clk_servo`` cycles. A level that lasts less than one ``clk_servo`` cycle may be missed. Through a core reset staging is empty and the other levels are 0. With the servo domain out of reset, ``servo_status[1]`` is therefore 1 from at most 4 ``clk_core`` plus 4 ``clk_servo`` cycles after the fall of ``rst_core_n`` until words are written again after the link is up, and the other bits are 0 through the reset. On A0 ``servo_status[1]`` reads 0 through a core reset and rises a few cycles after its release.
 
 Reset and link
 --------------
 
-A core reset takes effect within four ``clk_core`` cycles of the fall of ``rst_core_n``. From then on ``host_tready``, ``host_link_up``, ``fmt_tvalid`` and ``fmt_link_up`` are 0, and they change only at clock edges. Beats taken and words sent before then are real transfers, and the core reset then clears everything that the block held. The link stays down through the reset and while the head table is cleared after it. ``host_link_up`` and ``fmt_link_up`` rise together at most 520 ``clk_core`` cycles after ``rst_core_n`` rises, with the credit count at zero, the registers at their reset values and segment 0 next. No beat is taken and no word is sent while the link is down.
+A core reset takes effect within four ``clk_core`` cycles of the fall of ``rst_core_n``. From then on ``host_tready``, ``host_link_up``, ``fmt_tvalid`` and ``fmt_link_up`` are 0, and they change only at clock edges. In ``test_mode`` the reset clears the block's state at the fall of ``rst_core_n`` itself, and the port controls fall at the next ``clk_core`` edge. A beat taken at that edge is dropped. A word sent at that edge arrives as a data word with ``fmt_tdata``, ``fmt_tkeep``, ``fmt_tlast`` and ``fmt_tsegment`` at 0, and the formatter drops it with its open datasets, since ``fmt_link_up`` falls at the same edge. On A0, in ``test_mode``, ``fmt_tvalid`` and ``fmt_link_up`` fall with ``rst_core_n`` between clock edges, so no word is sent at that edge, while ``host_tready`` and ``host_link_up`` fall at the next ``clk_core`` edge. Beats taken and words sent before then are real transfers, and the core reset then clears everything that the block held. The link stays down through the reset and while the head table is cleared after it. ``host_link_up`` and ``fmt_link_up`` rise together at most 520 ``clk_core`` cycles after ``rst_core_n`` rises, with the credit count at zero, the registers at their reset values and segment 0 next. No beat is taken and no word is sent while the link is down.
 
 A servo reset takes effect within four ``clk_servo`` cycles of the fall of ``rst_servo_n``. From then on both servo outputs are 0, changing only at clock edges. After ``rst_servo_n`` rises they follow the core's step and status again, within 10 ``clk_servo`` cycles for the step and 8 for the status.
 

@@ -7,11 +7,14 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(VIEW_ODB)
 
 # PARASITICS
-# The kit's extraction rules hold a single process corner, so every corner
-# gets the same extraction, without scaling.
+# The kit's extraction rules hold a single process corner. Capacitance is
+# scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off
+# scales it, before the model is written.
+set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/kediri_dce_$corner.spef
+write_spef $out/logs/extracted_$corner.spef
+exec python3 $::env(DESIGN_DIR)/../scripts/scale_spef.py $out/logs/extracted_$corner.spef $out/kediri_dce_$corner.spef $factor
 read_spef $out/kediri_dce_$corner.spef
 
 # CONSTRAINTS

@@ -1,3 +1,4 @@
+diff -ru a/tb/kd_tb.sv b/tb/kd_tb.sv
 --- a/tb/kd_tb.sv
 +++ b/tb/kd_tb.sv
 @@ -14,6 +14,7 @@
@@ -8,7 +9,7 @@
  
    localparam int KIND_DATA = 0;
    localparam int KIND_FILEMARK = 1;
-@@ -276,6 +277,23 @@
+@@ -276,6 +277,39 @@
    realtime    link_change_time = 0.0;
    int         step_changes = 0;
  
@@ -29,10 +30,26 @@
 +  int         floor_changes = 0;
 +  int         floor_value_changes[int];
 +
++  // RESET PORT STATE
++  localparam int PORT_RESETS = 6;
++  bit         port_watch = 1'b0;
++  realtime    core_edge_time = -1.0;
++  realtime    core_fall_time = -1.0;
++  longint     cut_word_cycle = -1;
++  logic [3:0] port_previous = 4'b0000;
++  int         port_toggles[4] = '{0, 0, 0, 0};   // host_tready, host_link_up, fmt_tvalid, fmt_link_up
++
++  // RESET STATUS STATE
++  localparam int STATUS_RESETS = 2;
++  bit         empty_watch = 1'b0;
++  string      empty_watch_what = "";
++  realtime    empty_watch_start = 0.0;
++  realtime    empty_rise_time = 0.0;
++
    // TEXT VOCABULARY
    string vocabulary[$] = '{
      "the", "tape", "drive", "record", "block", "data", "of", "and", "to", "a",
-@@ -1046,6 +1064,10 @@
+@@ -1046,6 +1080,10 @@
        return;
      end
      expected = expected_status.pop_front();
@@ -43,7 +60,22 @@
      if (fmt_tdata[63:56] !== 8'(expected.address) || fmt_tdata[55:16] !== 40'h0 ||
          (fmt_tdata[15:0] & expected.mask) !== (expected.value & expected.mask) ||
          fmt_tkeep !== 8'hFF || fmt_tlast !== 1'b1 || fmt_tsegment !== 1'b0) begin
-@@ -1214,6 +1236,10 @@
+@@ -1059,6 +1097,14 @@
+     if (fmt_link_up !== 1'b1) fail("fmt_tvalid while fmt_link_up is low");
+     if (outstanding == 0) fail($sformatf("word without a credit, type %0d", fmt_ttype));
+     else outstanding--;
++    if (cycle == cut_word_cycle) begin
++      if (fmt_ttype !== 2'd0 || fmt_tdata !== 64'd0 || fmt_tkeep !== 8'd0 || fmt_tlast !== 1'b0 || fmt_tsegment !== 1'b0) begin
++        fail($sformatf("word at the edge after the reset fall is %s type %0d, expected a cleared data word",
++          word_text(fmt_tdata, fmt_tkeep, fmt_tlast, fmt_tsegment), fmt_ttype));
++      end
++      $display("reset ports: word at the edge after the reset fall is cleared: %s", word_text(fmt_tdata, fmt_tkeep, fmt_tlast, fmt_tsegment));
++      return;
++    end
+     case (fmt_ttype)
+       2'd0: check_data_word();
+       2'd1: check_index_word();
+@@ -1214,6 +1260,10 @@
    end
  
    // SERVO SIDE MONITOR
@@ -54,7 +86,7 @@
    always @(posedge clk_servo) begin
      bit free;
      int difference;
-@@ -1232,8 +1258,8 @@
+@@ -1232,8 +1282,8 @@
            if (difference != 1 && difference != -1) begin
              fail($sformatf("servo_speed_step went from %0d to %0d", step_previous, servo_speed_step));
            end
@@ -65,7 +97,7 @@
            end
          end
          step_changes++;
-@@ -1251,6 +1277,67 @@
+@@ -1251,6 +1301,130 @@
      step_previous = servo_speed_step;
    end
  
@@ -130,10 +162,73 @@
 +    floor_previous = servo_speed_step;
 +  end
 +
++  // RESET PORT MONITOR
++  always @(posedge clk_core) core_edge_time = $realtime;
++  always @(negedge rst_core_n) core_fall_time = $realtime;
++
++  function automatic logic [3:0] port_controls();
++    return {fmt_link_up, fmt_tvalid, host_link_up, host_tready};
++  endfunction
++
++  function automatic string port_name(int index);
++    case (index)
++      0: return "host_tready";
++      1: return "host_link_up";
++      2: return "fmt_tvalid";
++      default: return "fmt_link_up";
++    endcase
++  endfunction
++
++  // The port controls come from flops, so a change is allowed only in the
++  // time step of a clk_core rising edge. The links may differ only inside
++  // that time step, so they are compared again one step later.
++  always @(host_tready or host_link_up or fmt_tvalid or fmt_link_up) begin
++    logic [3:0] controls;
++    controls = port_controls();
++    if (port_watch) begin
++      for (int i = 0; i < 4; i++) begin
++        if (controls[i] !== port_previous[i]) begin
++          port_toggles[i]++;
++          if (clk_core !== 1'b1 || $realtime - core_edge_time > 0.0005) begin
++            fail($sformatf("%s changed to %b %0.3f ns after the last clk_core rising edge and %0.3f ns after the last fall of rst_core_n",
++              port_name(i), controls[i], $realtime - core_edge_time, $realtime - core_fall_time));
++          end
++        end
++      end
++      if (host_link_up !== fmt_link_up) begin
++        fork
++          begin
++            #0.001;
++            if (host_link_up !== fmt_link_up) begin
++              fail($sformatf("host_link_up %b and fmt_link_up %b differ between clock edges", host_link_up, fmt_link_up));
++            end
++          end
++        join_none
++      end
++    end
++    port_previous = controls;
++  end
++
++  // RESET STATUS MONITOR
++  // While the watch is open, staging must show empty on servo_status[1]. It
++  // closes at the first beat taken, since no word can be written before one.
++  always @(servo_status or empty_watch) begin
++    if (empty_watch && servo_status[1] !== 1'b1) begin
++      fail($sformatf("servo_status[1] is %b, staging must show empty from %0.1f ns (%s)",
++        servo_status[1], empty_watch_start, empty_watch_what));
++    end
++  end
++
++  always @(posedge clk_core) begin
++    if (empty_watch && host_tvalid === 1'b1 && host_tready === 1'b1) empty_watch = 1'b0;
++  end
++
++  always @(posedge servo_status[1]) empty_rise_time = $realtime;
++
    // WAITING
    task automatic wait_cycles(int count);
      repeat (count) @(posedge clk_core);
-@@ -2222,6 +2309,106 @@
+@@ -2222,6 +2396,307 @@
      finish_run(1'b0);
    endtask
  
@@ -237,14 +332,218 @@
 +    finish_run(1'b0);
 +  endtask
 +
++  // RESET PORTS RUN
++  // Returns just after the rising edge of a cycle with fmt_tvalid high (kind
++  // 0), with host_tready high (kind 1) or of any cycle.
++  task automatic wait_port_cycle(int kind);
++    int waited;
++    waited = 0;
++    forever begin
++      @(posedge clk_core);
++      #0.001;
++      if (kind == 0 && fmt_tvalid === 1'b1) return;
++      if (kind == 1 && host_tready === 1'b1) return;
++      if (kind > 1) return;
++      waited++;
++      if (waited > 400) fail_now($sformatf("no cycle with %s high", kind == 0 ? "fmt_tvalid" : "host_tready"));
++    end
++  endtask
++
++  task automatic check_ports_in_reset(real fraction);
++    @(posedge clk_core);
++    #0.001;
++    if (port_controls() !== 4'b0000) begin
++      fail($sformatf("port controls %b (fmt_link_up, fmt_tvalid, host_link_up, host_tready) after the first clk_core edge, rst_core_n fell at %0.2f of the cycle",
++        port_controls(), fraction));
++    end
++    while (rst_core_n === 1'b0) begin
++      @(posedge clk_core);
++      #0.001;
++      if (port_controls() !== 4'b0000) fail($sformatf("port controls %b in reset", port_controls()));
++    end
++  endtask
++
++  task automatic run_reset_ports();
++    test_mode = 1'b1;
++    scan_en = 1'b0;
++    power_up(1'b0);
++    reset_ports_rounds();
++    finish_run(1'b0);
++  endtask
++
++  task automatic reset_ports_rounds();
++    longint release_cycle;
++    real    fraction;
++    int     toggles[4];
++    credit_always = 1'b1;
++    port_watch = 1'b1;
++    add_random(3000);
++    send(record_packet(KEEP_FULL, 1'b0));
++
++    // resets in mid-record, each at its own point of the cycle
++    for (int i = 0; i < PORT_RESETS; i++) begin
++      wait_mid_record(3000, 0, $sformatf("port reset %0d", i));
++      toggles = port_toggles;
++      wait_cycles(390 + int'(jitter(21)));
++      if (port_toggles[0] == toggles[0] || port_toggles[2] == toggles[2]) begin
++        fail($sformatf("host_tready toggled %0d and fmt_tvalid %0d times before port reset %0d",
++          port_toggles[0] - toggles[0], port_toggles[2] - toggles[2], i));
++      end
++      if (host_link_up !== 1'b1 || fmt_link_up !== 1'b1) fail($sformatf("link down before port reset %0d", i));
++      wait_port_cycle(i % 3);
++      fraction = 0.02 + 0.96 * (real'(i) + real'(jitter(1000)) / 1000.0) / real'(PORT_RESETS);
++      #(fraction * period_ns - 0.001);
++
++      // In test_mode the pin clears the word registers at once, while
++      // fmt_tvalid holds to the next edge. That word must arrive cleared,
++      // and its dataset is dropped when fmt_link_up falls at the same edge.
++      if (fmt_tvalid === 1'b1) cut_word_cycle = cycle + 1;
++      fork
++        core_reset_pulse(RESET_CYCLES + int'(jitter(12)), release_cycle);
++        check_ports_in_reset(fraction);
++      join
++      wait_link_up(release_cycle, $sformatf("port reset %0d", i));
++      credit_noise = 1'b0;
++      $display("reset ports: reset %0d at %0.2f of the cycle", i, fraction);
++    end
++    wait_drained(40000, "after the port resets");
++    port_watch = 1'b0;
++  endtask
++
++  // RESET STATUS RUN
++  task automatic watch_staging_empty(realtime start, string what);
++    wait_until_time(start);
++    empty_watch_start = start;
++    empty_watch_what = what;
++    empty_watch = 1'b1;
++  endtask
++
++  // The servo domain leaves reset well before the core, so its status
++  // follows a core that is still held in reset.
++  task automatic power_up_servo_first();
++    longint release_cycle;
++    model = new(MODEL_WAYS);
++    model.reset();
++    decoder = new();
++    decoder.reset();
++    decoder_errors_seen = decoder.errors;
++    reset_shadow();
++    rst_core_n = 1'b0;
++    rst_servo_n = 1'b0;
++
++    // The host waits until the check below, since a link that a random
++    // start state shows up at time 0 counts as a loss, after which the host
++    // writes its configuration again as soon as the link is up.
++    host_enable = 1'b0;
++    step_jump_open++;
++    wait_cycles(5);
++    monitor_on = 1'b1;
++    repeat (5) @(posedge clk_servo);
++    servo_monitor_on = 1'b1;
++    repeat (RESET_CYCLES + int'(jitter(8))) @(posedge clk_servo);
++    #(real'(jitter(2000)) / 100.0);
++    rst_servo_n = 1'b1;
++    servo_release_time = $realtime;
++    watch_staging_empty(servo_release_time + 8 * SERVO_PERIOD_NS + 0.001, "servo domain out of reset, core in reset");
++    repeat (20 + int'(jitter(20))) @(posedge clk_servo);
++    #(real'(jitter(1000)) / 100.0);
++    rst_core_n = 1'b1;
++    release_cycle = cycle;
++    step_jump_open--;
++    step_jump_until = $realtime + 600.0;
++    wait_link_up(release_cycle, "power-up, servo domain first");
++    $display("reset status: power-up, servo_status[1] rose %0.1f ns after rst_servo_n, bound %0.1f ns",
++      empty_rise_time - servo_release_time, 8 * SERVO_PERIOD_NS);
++    wait_cycles(100);
++    if (!empty_watch) fail("staging watch closed before any beat was sent");
++    host_enable = 1'b1;
++  endtask
++
++  task automatic run_reset_status();
++    power_up_servo_first();
++    reset_status_rounds();
++    finish_run(1'b0);
++  endtask
++
++  // Both runs in one, to stay within the bench's number of runs: the status
++  // through core resets in functional mode, then the port controls through
++  // resets in test_mode. test_mode changes with both resets high and settled,
++  // where the reset bypass gives the same values.
++  task automatic run_reset_faults();
++    power_up_servo_first();
++    reset_status_rounds();
++    test_mode = 1'b1;
++    wait_cycles(10);
++    reset_ports_rounds();
++    finish_run(1'b0);
++  endtask
++
++  task automatic reset_status_rounds();
++    longint  release_cycle;
++    longint  words_before;
++    realtime fall_time;
++    int      cycles;
++    words_before = data_words_seen + index_words_seen + status_words_seen;
++
++    for (int round = 0; round < STATUS_RESETS; round++) begin
++      // words held in staging, one segment closed
++      credit_always = 1'b0;
++      command(1, ADDRESS_CONTROL, 2);
++      send_commands();
++      for (int i = 0; i < 5; i++) begin
++        add_any(between(200, 900));
++        send(record_packet(KEEP_FULL, 1'b0));
++      end
++      command(1, ADDRESS_CONTROL, 3);
++      send_commands();
++      add_random(between(100, 400));
++      send(record_packet(KEEP_FULL, 1'b0));
++      wait_host_idle(20000, $sformatf("records before status reset %0d", round));
++      if (empty_watch) fail("staging watch still open after the records were taken");
++      wait_cycles(100);
++      check_servo_status(4'b0010, 4'b0000, $sformatf("words in staging before status reset %0d", round));
++      if (data_words_seen + index_words_seen + status_words_seen != words_before) fail("words left without credits");
++
++      // core reset alone, host held back until after the link is up
++      host_enable = 1'b0;
++      cycles = round == 0 ? 30 + int'(jitter(31)) : 60 + int'(jitter(31));
++      @(posedge clk_core);
++      #((0.05 + 0.9 * real'(jitter(1000)) / 1000.0) * period_ns);
++      fall_time = $realtime;
++      fork
++        core_reset_pulse(cycles, release_cycle);
++        watch_staging_empty(fall_time + 4 * period_ns + 4 * SERVO_PERIOD_NS + 0.001, $sformatf("core reset %0d of %0d cycles", round, cycles));
++      join
++      wait_link_up(release_cycle, $sformatf("status reset %0d", round));
++      credit_noise = 1'b0;
++      $display("reset status: reset %0d of %0d cycles, servo_status[1] rose %0.1f ns after the fall of rst_core_n, bound %0.1f ns",
++        round, cycles, empty_rise_time - fall_time, 4 * period_ns + 4 * SERVO_PERIOD_NS);
++      wait_cycles(100 + int'(jitter(100)));
++      if (!empty_watch) fail("staging watch closed before the host sent again");
++      host_enable = 1'b1;
++
++      // resent records fill staging again
++      wait_host_idle(20000, $sformatf("resend after status reset %0d", round));
++      wait_cycles(100);
++      check_servo_status(4'b0010, 4'b0000, $sformatf("words in staging after status reset %0d", round));
++      release_ramp();
++      wait_drained(40000, $sformatf("after status reset %0d", round));
++      wait_credits_used(2000, $sformatf("after status reset %0d", round));
++      words_before = data_words_seen + index_words_seen + status_words_seen;
++    end
++  endtask
++
    // MAIN
    initial begin
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -2243,6 +2430,7 @@
+@@ -2243,6 +2718,10 @@
        "schemes": run_schemes();
        "credits": run_credits();
        "registers": run_registers();
 +      "dwell_floor": run_dwell_floor();
++      "reset_ports": run_reset_ports();
++      "reset_status": run_reset_status();
++      "reset_faults": run_reset_faults();
        default: fail_now($sformatf("unknown test %s", test_name));
      endcase
    end

@@ -7,6 +7,6 @@ design = json.load(open(base))
 design["files"] = [f"{source}/{name}" for name in design["files"]]
 design["bench"]["files"] = [f"{source}/{name}" for name in design["bench"]["files"]]
 design["model"] = f"{source}/{design['model']}"
-design["bench"]["plusargs"].append("+test=dwell_floor")
+design["bench"]["plusargs"] += ["+test=dwell_floor", "+test=reset_faults"]
 json.dump(design, sys.stdout, indent=2)
 print()

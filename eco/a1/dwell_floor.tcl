@@ -423,6 +423,47 @@ foreach move $moves {
   $iterm disconnect
   $iterm connect [dict get $nets $name]
 }
+
+# RESETS THROUGH D ALONE
+# From the specification's resets section: the egress port controls and the
+# status register of the servo interface take no asynchronous reset. Each
+# flop's RESET_B leaves its unit's reset for the nearest tie-high output of
+# the logic, as synthesis ties a flop without reset. Spare clusters keep
+# their own ties.
+set reset_flops [list fmt_tvalid fmt_link_up]
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend reset_flops "u_servo_if.g_status_sync\\\[$bit\\\].u_status_sync.async_in"
+}
+set tie_highs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_tiehi" && ![string match spare_* [$inst getName]]} {
+    lappend tie_highs $inst
+  }
+}
+set reset_moves {}
+foreach name $reset_flops {
+  set flop [register_inst $name]
+  if {![regexp {\$_DFF_PN0_$} [$flop getName]]} {
+    error "A1: [$flop getName] is not a reset-to-0 flop"
+  }
+  set reset_pin [$flop findITerm RESET_B]
+  set reset_net [$reset_pin getNet]
+  lassign [pin_point $reset_pin] x y
+  set best ""
+  foreach tie $tie_highs {
+    lassign [pin_point [$tie findITerm L_HI]] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $tie]
+    }
+  }
+  set tie [lindex $best 1]
+  set tie_net [[$tie findITerm L_HI] getNet]
+  lappend touched $reset_net $tie_net
+  $reset_pin disconnect
+  $reset_pin connect $tie_net
+  lappend reset_moves [list [$flop getName] [$reset_net getName] [$tie getName] [ord::dbu_to_microns [lindex $best 0]]]
+}
 set touched [lsort -unique $touched]
 set changed_nets [llength $touched]
 
@@ -498,6 +539,13 @@ if {![design_is_routed]} {
 set failures {}
 if {[check_antennas] > 0} {
   lappend failures "antenna violations left after three rounds of spare diodes"
+}
+foreach move $reset_moves {
+  set net [[[$block findInst [lindex $move 0]] findITerm RESET_B] getNet]
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tiehi"} {
+    lappend failures "[lindex $move 0]/RESET_B is not on a tie-high output"
+  }
 }
 set cells_after 0
 foreach inst [$block getInsts] {
@@ -593,7 +641,7 @@ set slew_lines [lsort -real -decreasing -index 1 $slew_lines]
 
 # REPORT
 set report [open $report_file w]
-puts $report "Revision A1: the dwell floor in metal, against $base/6_final.odb"
+puts $report "Revision A1: the dwell floor and the resets through D in metal, against $base/6_final.odb"
 puts $report ""
 puts $report "Spare gates used: [llength $gates]"
 foreach gate $gates {
@@ -608,6 +656,11 @@ puts $report "Pins moved to the patched bits: [llength $moves]"
 foreach move $moves {
   lassign $move iterm name
   puts $report "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to $name"
+}
+puts $report ""
+puts $report "Flops whose RESET_B moved from the unit's reset to a tie-high output: [llength $reset_moves]"
+foreach move $reset_moves {
+  puts $report [format "  %-58s from %-20s to %s, %.1f um away" {*}$move]
 }
 puts $report ""
 puts $report "Nets with changed pins: $changed_nets, routed again with the other nets free to move"

@@ -2,6 +2,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -29,7 +30,7 @@ VERILATOR = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-
 
 
 def finish(failed, detail):
-    print(f"dwell_floor_bench: {detail}, {'FAIL' if failed else 'PASS'}")
+    print(f"a1_bench: {detail}, {'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)
 
 
@@ -44,9 +45,9 @@ def run(command, log, what, timeout, cwd=None):
     return result.returncode, log.read_text(errors="replace").splitlines()
 
 
-# The run of the stepping in SOURCE, whose RTL, bench and model follow the
-# file lists of the design description DESIGN.
-def simulate(label, source, design, work):
+# The bench of the stepping in SOURCE, whose RTL, bench and model follow the
+# file lists of the design description DESIGN, built once.
+def build(label, source, design, work):
     work.mkdir(parents=True, exist_ok=True)
     files = [source / name for name in design["files"] + design["bench"]["files"]]
     missing = [str(name) for name in files if not name.is_file()]
@@ -64,11 +65,14 @@ def simulate(label, source, design, work):
                         work / "compile.log", f"{label}: compiling", 1800)
     if status != 0:
         finish(True, f"could not run, {label}: the compile failed, see {work / 'compile.log'}")
-    status, lines = run([str(work / "obj" / "bench"), "+test=dwell_floor", "+period_ns=8.333"],
-                        work / "run.log", f"{label}: the run", 600, cwd=source)
+
+
+def simulate(label, source, work, test):
+    status, lines = run([str(work / "obj" / "bench"), f"+test={test}", "+period_ns=8.333"],
+                        work / f"{test}.log", f"{label}: the run of {test}", 600, cwd=source)
     verdict = [line for line in lines if line.startswith("BENCH ")]
     if not verdict:
-        finish(True, f"could not run, {label}: the run printed no verdict, see {work / 'run.log'}")
+        finish(True, f"could not run, {label}: the run of {test} printed no verdict, see {work / f'{test}.log'}")
     return verdict[-1] == "BENCH PASS", lines
 
 
@@ -78,20 +82,32 @@ def main():
     parser.add_argument("--a0", type=Path, required=True, help="A0's RTL with A1's bench and model")
     parser.add_argument("--a1", type=Path, required=True, help="A1's RTL, bench and model")
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("runs", nargs="+", metavar="TEST:MISS",
+                        help="a test of the bench and a pattern of the error that A0's run must print")
     args = parser.parse_args()
     design = json.loads(args.design.read_text())
+    build("A0", args.a0, design, args.work / "a0")
+    build("A1", args.a1, design, args.work / "a1")
 
-    # A0 lets a dwell below 16 through, so the run must fail there on the
-    # spacing of servo_speed_step, and pass on A1.
-    a0_passed, a0_lines = simulate("A0", args.a0, design, args.work / "a0")
-    a1_passed, a1_lines = simulate("A1", args.a1, design, args.work / "a1")
-    spacing = [line for line in a0_lines if "servo_speed_step changed" in line]
-    for line in spacing[:2] + [line for line in a1_lines if line.startswith("dwell floor:")]:
-        print(line)
-    print(f"A0: {'BENCH PASS' if a0_passed else 'BENCH FAIL'}, A1: {'BENCH PASS' if a1_passed else 'BENCH FAIL'}")
-    if a0_passed or not spacing:
-        finish(True, "the run does not fail on A0 by the spacing of servo_speed_step")
-    finish(not a1_passed, "fails on A0 and " + ("passes" if a1_passed else "fails") + " on A1")
+    # A0 lacks A1's fixes, so each run must fail there with the error that
+    # its fix mends, and pass on A1.
+    failed = []
+    for entry in args.runs:
+        test, miss = entry.split(":", 1)
+        a0_passed, a0_lines = simulate("A0", args.a0, args.work / "a0", test)
+        a1_passed, a1_lines = simulate("A1", args.a1, args.work / "a1", test)
+        misses = [line for line in a0_lines if re.search(miss, line)]
+        for line in misses[:2] + [line for line in a1_lines if line.startswith(test.replace("_", " ") + ":")]:
+            print(f"  {line}")
+        if a0_passed or not misses:
+            detail = f"does not fail on A0 with an error that matches '{miss}'"
+        else:
+            detail = "fails on A0 and " + ("passes" if a1_passed else "fails") + " on A1"
+        ok = not a0_passed and misses and a1_passed
+        print(f"{'pass' if ok else 'FAIL'}  {test}: {detail}")
+        if not ok:
+            failed.append(test)
+    finish(bool(failed), f"{len(args.runs) - len(failed)} of {len(args.runs)} runs as they should be")
 
 
 if __name__ == "__main__":
