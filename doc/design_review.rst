@@ -334,7 +334,7 @@ The plan for spare cells in the base (A0), the dwell floor as a metal-only fix (
      - A check of "at least 16 ``clk_core`` cycles between changes" at ``servo_speed_step`` fails on correct RTL, since the crossing shows a change at the fourth ``clk_servo`` edge, so port intervals of 120 ns follow core intervals of 133 ns.
      - Serious
      - The bench checks max(``STEP_DWELL``, 16) cycles less one ``clk_servo`` period and no skipped step, and :doc:`interface` states the port guarantee so.
-     - ``make dwell_floor_bench``: the run fails on A0's RTL and passes on A1's
+     - ``make a1_bench``: the dwell_floor run fails on A0's RTL and passes on A1's
    * - S5
      - Judging the spare plan against the 0.6 ns limit at global route lets a 0.55 ns tree through, which routing took 0.07 to 0.13 ns worse on release 1.1.
      - Serious
@@ -359,6 +359,6 @@ The plan for spare cells in the base (A0), the dwell floor as a metal-only fix (
      - The base bench's step monitor takes its minimum dwell from the value as written, with 2.5 ``clk_servo`` periods of margin, and would not catch an A1 build without the floor.
      - Minor
      - A1's bench applies the floor in that monitor too, and the new run checks the exact spacing and the sum over runs of up to eight changes.
-     - ``make dwell_floor_bench``
+     - ``make a1_bench`` (dwell_floor)
 
 The RTL review found no fault in the RTL: every case gave the intervals of the specification on A1 and A0's on the unpatched module, the clock gate's enable path is untouched, and the register reads back the value written. It ran the buffer manager alone at zero delay, not the full bench, the netlist or the ECO.
