@@ -368,5 +368,15 @@ Each row is one flow run of the full design at 8 threads. Slacks are at the slow
      - 0 router, no DRC marker; Revision B failed sign-off antenna on one net
      - 454,694 / not reported
      - A1 65 nets rerouted, clock report with A0's figures; Revision B 172 cells changed, not signed off
+   * - Release 1.2 build with A1's reset fixes: A0, A1 and Revision B by one ``make signoff`` (:doc:`resets_a1`)
+     - ``72fbbc1``
+     - every stage from synthesis in an empty build folder, all three sign-offs and own checks; ``--release`` on all three
+     - +0.181 / +0.181 / +0.131 (sign-off)
+     - 0 (sign-off)
+     - +0.051 / +0.041 / +0.050 (sign-off, fast)
+     - 0
+     - 0 router, no DRC marker on each
+     - 454,694 / 454,694 / 455,619
+     - A0 as the twentieth run; A1 24 spares and six ``RESET_B`` pins, 71 nets rerouted, clock report skew 0.596 ns slow; Revision B 189 cells changed, clock report skew 0.673 ns slow (missed)
 
 The synthesis counts for each value of ``WAYS`` are in :doc:`synthesis_ways`.
