@@ -93,7 +93,7 @@ Release 1.1 (commit `2622329`, the nineteenth run) is the released design: both 
 
 ## RTL freeze
 
-The RTL was frozen at `307fa3f` and has changed once since, in `28110bb` (clock gating and local reset flops, reviewed in `doc/design_review.rst`). A0 builds from it unchanged. A1's dwell floor is a patch in `eco/a1/`, applied to a copy, and the die of 2,555.52 by 1,277.64 um (3.265 mm2) is kept.
+The RTL was frozen at `307fa3f` and has changed once since, in `28110bb` (clock gating and local reset flops, reviewed in `doc/design_review.rst`). A0 builds from it unchanged. A1's dwell floor and its two reset fixes are a patch in `eco/a1/`, applied to a copy, and the die of 2,555.52 by 1,277.64 um (3.265 mm2) is kept.
 
 ## Use
 
