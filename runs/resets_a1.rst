@@ -105,6 +105,6 @@ One ``make signoff RECORD=--record`` at ``72fbbc1``, on stages built in the same
    SIGNOFF PASS kediri_dce-revb: 30 passed; not applicable: rebuilt, levels, faults, record
    signoff: failed: clock_report check_spares clock_report check_spares
 
-``signoff run --release`` then passed on each, in runs of their own (30, 31 and 31 checks). A0's figures in ``runs/signoff.csv`` did not change. A1's mutants check drew the five survivors of A0, which the proofs of ``make mutant_proofs`` cover, and caught 27 of 30 and 18 of 20 control mutants. A1's clock report misses only on the SRAM leads of banks 2 and 3 (down to -0.038 ns at the fast corner), and Revision B's, run by hand (``make clock_report CLOCK_ODB=`` its final database), misses skew by 0.073 ns and the leads of banks 0 and 1 (down to -0.022 ns fast), as before the fix (``signoff/pending``).
+A clean clone of ``72fbbc1`` rebuilt the three steppings (``make revb_final``) with final netlists, DEF and SPEF identical to these. ``signoff run --release`` then passed on each, in runs of their own (30, 31 and 31 checks). A0's figures in ``runs/signoff.csv`` did not change. A1's mutants check drew the five survivors of A0, which the proofs of ``make mutant_proofs`` cover, and caught 27 of 30 and 18 of 20 control mutants. A1's clock report misses only on the SRAM leads of banks 2 and 3 (down to -0.038 ns at the fast corner), and Revision B's, run by hand (``make clock_report CLOCK_ODB=`` its final database), misses skew by 0.073 ns and the leads of banks 0 and 1 (down to -0.022 ns fast), as before the fix (``signoff/pending``).
 
 Not run: chip-level timing with the new views. The clock report on Revision B is not part of ``make signoff``.

@@ -8,7 +8,7 @@ The picture shows the routing layers (Metal2 to Metal5 and the TopMetal1 straps)
 
 ## Release 1.2, built and signed off, not yet named
 
-Release 1.2 puts spare cells into the base, stepping A0, and makes stepping A1 on A0's final database in metal only: the dwell floor of the interface (a `STEP_DWELL` below 16 acts as 16), and the port controls `fmt_tvalid` and `fmt_link_up` and the servo interface's status register without asynchronous reset, so that in `test_mode` the port controls change only at clock edges and `servo_status[1]` shows staging empty through a core reset. Revision B is made on A1. The hand-off views of every stepping now carry sign-off's corners. One `make signoff RECORD=--record` at `72fbbc1`, in a build folder that started empty in the same session, built A0, A1 and Revision B, each once, and ran every sign-off and own check on each: all three give SIGNOFF PASS, recorded in `runs/signoff.csv`, and all three then passed `signoff run --release`. Release 1.1 (commit `2622329`) stays the released one. Release 1.2 is not named, because the clock report, the project's measure of the specification's clock targets, misses on every stepping (below and in `signoff/pending`).
+Release 1.2 puts spare cells into the base, stepping A0, and makes stepping A1 on A0's final database in metal only: the dwell floor of the interface (a `STEP_DWELL` below 16 acts as 16), and the port controls `fmt_tvalid` and `fmt_link_up` and the servo interface's status register without asynchronous reset, so that in `test_mode` the port controls change only at clock edges and `servo_status[1]` shows staging empty through a core reset. Revision B is made on A1. The hand-off views of every stepping now carry sign-off's corners. One `make signoff RECORD=--record` at `72fbbc1`, in a build folder that started empty in the same session, built A0, A1 and Revision B, each once, and ran every sign-off and own check on each: all three give SIGNOFF PASS, recorded in `runs/signoff.csv`, and all three then passed `signoff run --release`. A clean clone of `72fbbc1` then rebuilt A0, A1 and Revision B (`make revb_final`, 86 minutes on 8 threads beside other runs) with final netlists, DEF and SPEF identical to the recorded ones. Release 1.1 (commit `2622329`) stays the released one. Release 1.2 is not named, because the clock report, the project's measure of the specification's clock targets, misses on every stepping (below and in `signoff/pending`).
 
 | stepping | built from | sign-off (`72fbbc1`) | own checks |
 |---|---|---|---|
