@@ -170,12 +170,13 @@ ci:
 	$(MAKE) check_floorplan test_check_floorplan
 	$(MAKE) scan_shift test_scan_shift
 	$(MAKE) fsm test_fsm xcheck test_xcheck
+	$(MAKE) test_bench
 
 clean:
 	rm -rf $(WORK)
 
 # OWN CHECKS
-.PHONY: fsm test_fsm mutant_proofs test_mutant_proofs scan_shift test_scan_shift xcheck test_xcheck check_layout test_check_layout signoff power_sources
+.PHONY: fsm test_fsm test_bench mutant_proofs test_mutant_proofs scan_shift test_scan_shift xcheck test_xcheck check_layout test_check_layout signoff power_sources
 
 fsm:
 	bash formal/run_fsm.sh
@@ -188,6 +189,14 @@ test_fsm:
 	else \
 		echo "fsm_default_holds: the check could not run"; exit 1; \
 	fi
+
+# Faults that the bench must catch: each case of tests/cases/bench_*.patch
+# changes one line of a copy of the RTL, and the run that it names must fail
+# with the error that it names.
+FAULT_WORK ?= build/fault_bench
+
+test_bench:
+	python3 scripts/fault_bench.py --design design.json --work $(FAULT_WORK) $(sort $(wildcard tests/cases/bench_*.patch))
 
 # Equivalence proofs of the surviving mutants, outside CI since they take
 # about ten minutes.

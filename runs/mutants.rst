@@ -147,3 +147,24 @@ The mutants check on A1's design (``signoff/kediri_dce_a1.toml``) draws its own 
 The survivor is reported in the logic of ``view_first``, but the mutated netlist switches the compare of position 2, slot 0, which the kind, value, first and last fields of that position share. A beat is taken only while ``queue_count`` is at most 2, because ``host_tready`` rises only with a backlog of at most 2 and never in two cycles in a row. The changed condition therefore writes position 2 only when it lies at or beyond the new count, in queue entries that are rewritten before they are read. The proof ``ingress_view_first`` compares every output of ``kd_ingress`` against the mutant in every cycle, and each queue field only below ``queue_count``. It assumes nothing beyond the common reset and mode rules and passes by k-induction (depth 12, shortest passing length 3, 15 s). The same miter with the compare stuck at position 1 fails at step 12 in a bounded run, and with only ``view_first`` stuck at position 0 it fails at step 11 on ``ib_first``. These two were run by hand and are not damage cases of ``make test_mutant_proofs``. The seven proofs take about nine and a half minutes on one core each.
 
 The tool's label "in the logic of X" can name one of several signals that a mutated condition drives. The proof of survivor 92 changes only ``slot_flush``. If the tool switches the whole ``issue && i < 2`` condition there, that proof covers a narrower mutant than the one drawn. The netlist of survivor 92 was not read to settle this.
+
+Two faults outside the draw
+---------------------------
+
+Two one-line faults, applied by hand to a copy of the RTL, passed all ten bench runs of ``969696d``, and each changes what leaves the ports. Neither is among the mutants that the check draws, whose sets and verdicts the bench additions below leave as they were (27 of 30 and 18 of 20, the same five survivors). The bench now has a test for each. ``make test_bench`` (``scripts/fault_bench.py``, in CI) applies each fault to a copy of the RTL as a patch of ``tests/cases/bench_*.patch``, builds the bench from the copy and requires the run that the case names to fail with the error that it names. That the unmutated RTL passes the same runs is the sign-off bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Fault
+     - What it changes, and the test added
+     - Hand-applied runs
+   * - ``kd_encoder``: ``early_negative`` compares the saving with ``9'sd1`` instead of ``9'sd0`` (``bench_encoder_tie``)
+     - At a check reached by a copy that completes before the item in hand (an early check), the encoder leaves scheme 1 when the saving is exactly zero. The specification's rule (Scheme switch) switches only when ``lz_bits > raw_bits``, so a tie keeps scheme 1. No record of the bench met a tie at an early check. The ``schemes`` run now sends one record of ten escaped literals, each followed by a plain one, eight more plain literals and a 4-byte copy at distance 4 that completes with the window's 32nd byte: the literals cost 18 bits more than raw bytes and the copy saves 18. Every byte value other than the copied four appears once, so the parse is fixed, and the model and the RTL must keep scheme 1.
+     - ``schemes`` fails at cycle 19,039 on data word 2129 (``013e8c0c2c5ff100`` keep ``fe``, expected ``010c061317c40000`` keep ``fc``); the other nine runs pass
+   * - ``kd_staging``: ``if (data_done)`` becomes ``if (!(data_done))`` in the draining state of a segment machine (``bench_trailer_early``)
+     - The machine moves to its trailer state in the cycle after the segment closes, unless the last data word is taken in that cycle, so the record index reads the trailer while data words are still unsent. The egress still sends them first, so every word keeps its content and order, which is all the bench compared. The first index word then leaves as soon as the last data word has gone, 1 to 4 cycles after it at the ports instead of at least 5. Every run now checks that the first index word of a trailer comes after its segment's last data word and no sooner than 5 cycles after it (specification, "Staging, record index and egress": 6 cycles after the egress takes that word, 5 at the ports). This is a lower bound only, since a data word of the other segment, a status word or a missing credit may delay the trailer further. A trailer whose segment's last data word left before a link loss is not timed, since the bench forgets at a link loss what left before.
+     - ``resets`` (both seeds) and ``registers`` fail on a first index word 1 cycle after its segment's last data word, ``credits`` on one 4 cycles after; the other six runs pass
+
+Without a fault every run passes, and in each the shortest measured trailer start is 5 cycles, 256 trailer starts over the ten runs. The same holds for A1's bench (fourteen runs). The ``schemes`` run grows from 21,143 to 21,179 cycles; the other runs and the bench figures are unchanged.

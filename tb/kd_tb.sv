@@ -224,6 +224,15 @@ module kd_tb;
   int            trailers_seen = 0;
   int            longest_trailer = 0;
 
+  // TRAILER START
+  // Per segment: 1 once its last data word has left the ports, 0 until then,
+  // -1 after a link loss, when the order since the last close is not known.
+  localparam int TRAILER_GAP = 5;
+  int            segment_data_ended[2] = '{0, 0};
+  longint        segment_last_data_cycle[2] = '{0, 0};
+  int            trailer_gap_count = 0;
+  longint        trailer_gap_min = 0;
+
   // REGISTER SHADOW
   int          record_count = 0;
   longint      byte_count = 0;
@@ -835,6 +844,8 @@ module kd_tb;
     trailer_ends[1] = 0;
     trailer_entries[0] = 0;
     trailer_entries[1] = 0;
+    segment_data_ended[0] = -1;
+    segment_data_ended[1] = -1;
     reset_shadow();
   endfunction
 
@@ -990,6 +1001,10 @@ module kd_tb;
         word_text(fmt_tdata, fmt_tkeep, fmt_tlast, fmt_tsegment),
         word_text(expected.data, expected.keep, expected.last, expected.segment)));
     end
+    if (fmt_tlast === 1'b1) begin
+      segment_data_ended[fmt_tsegment] = 1;
+      segment_last_data_cycle[fmt_tsegment] = cycle;
+    end
     decoder.push_data_word(fmt_tdata, fmt_tkeep);
     check_decoder();
     while (trackers.size() > 0 && trackers[0].last_word <= index) begin
@@ -1011,6 +1026,7 @@ module kd_tb;
         word_text(fmt_tdata, fmt_tkeep, fmt_tlast, fmt_tsegment),
         word_text(expected.data, expected.keep, expected.last, expected.segment)));
     end
+    if (trailer_entries[fmt_tsegment] == 0) check_trailer_start();
     if (fmt_tdata[41]) trailer_ends[fmt_tsegment]++;
     trailer_entries[fmt_tsegment]++;
     if (fmt_tlast) begin
@@ -1020,6 +1036,25 @@ module kd_tb;
       commit_records(trailer_ends[fmt_tsegment]);
       trailer_ends[fmt_tsegment] = 0;
     end
+  endfunction
+
+  // A trailer starts after its segment's last data word has gone out, and its
+  // first index word leaves the ports at the earliest 5 cycles after that word
+  // (specification, Staging buffer).
+  function automatic void check_trailer_start();
+    longint gap;
+    if (segment_data_ended[fmt_tsegment] == 0) begin
+      fail($sformatf("index word of segment %0d before the last data word of that segment", fmt_tsegment));
+    end else if (segment_data_ended[fmt_tsegment] == 1) begin
+      gap = cycle - segment_last_data_cycle[fmt_tsegment];
+      if (gap < TRAILER_GAP) begin
+        fail($sformatf("first index word of segment %0d %0d cycles after its last data word, earliest %0d",
+          fmt_tsegment, gap, TRAILER_GAP));
+      end
+      if (trailer_gap_count == 0 || gap < trailer_gap_min) trailer_gap_min = gap;
+      trailer_gap_count++;
+    end
+    segment_data_ended[fmt_tsegment] = 0;
   endfunction
 
   // A closed dataset puts on tape every record whose END entry it holds.
@@ -1475,6 +1510,7 @@ module kd_tb;
       $display("flushed records measured %0d, worst latency %0d cycles", latency_count, latency_max);
     end
     $display("records on tape %0d, %0d trailers, the longest with %0d entries", tape_count, trailers_seen, longest_trailer);
+    $display("trailer starts timed %0d, the shortest %0d cycles after the segment's last data word", trailer_gap_count, trailer_gap_min);
     $display("test %s: %0d packets, %0d link losses, %0d data, %0d index and %0d status words, %0d core and %0d servo resets, %0d step changes",
       test_name, packets_sent, link_losses, data_words_seen, index_words_seen, status_words_seen, core_resets, servo_resets, step_changes);
     $display("FIGURE cycles %0d", cycle);
@@ -1886,6 +1922,20 @@ module kd_tb;
         send(record_packet(KEEP_FULL, 1'b0));
       end
     end
+
+    // A first check window that ends on a copy with a saving of exactly zero,
+    // which keeps scheme 1: ten escaped and eight plain literals, eight more
+    // plain literals, then a 4-byte copy at distance 4 that completes at the
+    // 32nd byte. The literals cost 18 bits more than raw bytes and the copy
+    // saves 18 (specification, Scheme switching).
+    for (int i = 0; i < 10; i++) begin
+      build.push_back(8'hFF);
+      build.push_back(8'h40 + 8'(i));
+    end
+    for (int i = 0; i < 8; i++) build.push_back(8'h50 + 8'(i));
+    for (int i = 0; i < 4; i++) build.push_back(8'h54 + 8'(i));
+    for (int i = 0; i < 3; i++) build.push_back(8'h60 + 8'(i));
+    send(record_packet(KEEP_FULL, 1'b0));
     wait_drained(40000, "alternating schemes");
 
     // pass-through off, then on again

@@ -9,7 +9,7 @@ diff -ru a/tb/kd_tb.sv b/tb/kd_tb.sv
  
    localparam int KIND_DATA = 0;
    localparam int KIND_FILEMARK = 1;
-@@ -276,6 +277,39 @@
+@@ -285,6 +286,39 @@
    realtime    link_change_time = 0.0;
    int         step_changes = 0;
  
@@ -49,7 +49,7 @@ diff -ru a/tb/kd_tb.sv b/tb/kd_tb.sv
    // TEXT VOCABULARY
    string vocabulary[$] = '{
      "the", "tape", "drive", "record", "block", "data", "of", "and", "to", "a",
-@@ -1046,6 +1080,10 @@
+@@ -1081,6 +1115,10 @@
        return;
      end
      expected = expected_status.pop_front();
@@ -60,7 +60,7 @@ diff -ru a/tb/kd_tb.sv b/tb/kd_tb.sv
      if (fmt_tdata[63:56] !== 8'(expected.address) || fmt_tdata[55:16] !== 40'h0 ||
          (fmt_tdata[15:0] & expected.mask) !== (expected.value & expected.mask) ||
          fmt_tkeep !== 8'hFF || fmt_tlast !== 1'b1 || fmt_tsegment !== 1'b0) begin
-@@ -1059,6 +1097,14 @@
+@@ -1094,6 +1132,14 @@
      if (fmt_link_up !== 1'b1) fail("fmt_tvalid while fmt_link_up is low");
      if (outstanding == 0) fail($sformatf("word without a credit, type %0d", fmt_ttype));
      else outstanding--;
@@ -75,7 +75,7 @@ diff -ru a/tb/kd_tb.sv b/tb/kd_tb.sv
      case (fmt_ttype)
        2'd0: check_data_word();
        2'd1: check_index_word();
-@@ -1214,6 +1260,10 @@
+@@ -1249,6 +1295,10 @@
    end
  
    // SERVO SIDE MONITOR
@@ -86,7 +86,7 @@ diff -ru a/tb/kd_tb.sv b/tb/kd_tb.sv
    always @(posedge clk_servo) begin
      bit free;
      int difference;
-@@ -1232,8 +1282,8 @@
+@@ -1267,8 +1317,8 @@
            if (difference != 1 && difference != -1) begin
              fail($sformatf("servo_speed_step went from %0d to %0d", step_previous, servo_speed_step));
            end
@@ -97,7 +97,7 @@ diff -ru a/tb/kd_tb.sv b/tb/kd_tb.sv
            end
          end
          step_changes++;
-@@ -1251,6 +1301,130 @@
+@@ -1286,6 +1336,130 @@
      step_previous = servo_speed_step;
    end
  
@@ -228,7 +228,7 @@ diff -ru a/tb/kd_tb.sv b/tb/kd_tb.sv
    // WAITING
    task automatic wait_cycles(int count);
      repeat (count) @(posedge clk_core);
-@@ -2222,6 +2396,307 @@
+@@ -2272,6 +2446,307 @@
      finish_run(1'b0);
    endtask
  
@@ -536,7 +536,7 @@ diff -ru a/tb/kd_tb.sv b/tb/kd_tb.sv
    // MAIN
    initial begin
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -2243,6 +2718,10 @@
+@@ -2293,6 +2768,10 @@
        "schemes": run_schemes();
        "credits": run_credits();
        "registers": run_registers();

@@ -74,6 +74,7 @@ Closed:
 - the dwell floor in the specification, A1's RTL and bench patches, the comparison of A0's and A1's synthesis by register (`make a1_changes`), and the metal fix procedure in `doc/integration.rst`;
 - A1 as a metal-only fix from 24 spares at the dwell counter's D inputs, in parallel with A0's reload logic, every changed net within the flow's 0.8 ns slew target, signed off with `frozen` and `equiv` and `--release` (attempts in `runs/spares_a1.rst`);
 - the two reset faults at the ports, mended in A1: in `test_mode` the port controls change only at clock edges, and `servo_status[1]` shows staging empty through a core reset, each shown by a run that fails on A0 and passes on A1 (`make a1_bench`);
+- the bench's tests of two one-line faults that passed it before, a scheme-1 tie at an early check and a trailer that starts before its segment's last data word leaves, each shown to fail its run on the faulty RTL (`make test_bench`, in CI; `runs/mutants.rst`);
 - the hand-off views at sign-off's corners: SPEF scaled by 1.12 at the slow corner and 0.88 at the fast one before the Liberty models and the mean-arrival references are made, and a check of the port registers' clock arrival on each SPEF against sign-off's parasitics, which fails on the views as they were written before (54.6 ps at the slow corner);
 - Revision B on A1, and one `make signoff` that built A0, A1 and Revision B and gave SIGNOFF PASS on each (at `72fbbc1`).
 
@@ -103,13 +104,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs and the four-state check. It took 15 minutes on an idle 15-core machine and 22 to 34 minutes shared with other runs.
+It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs, the four-state check and the bench's fault cases (`make test_bench`). It took 15 minutes on an idle 15-core machine and 22 to 34 minutes shared with other runs.
 
 `make signoff` builds A0 to GDS and starts its sign-off and own checks (`check_layout`, `clock_report`, `scan_shift`, `fsm`, `xcheck`, `xcheck_netlist`, `views`, `check_spares`, `cell_kinds`, each with its damage tests), then builds A1 and Revision B on it, each once, starting each stepping's sign-off as its GDS exists, runs A1's and Revision B's own checks (`a1_changes`, `clock_report`, `clock_compare`, `check_spares`, `scan_shift`, `xcheck_netlist`, `views`, `a1_bench`) and lists every check that failed at the end. `make signoff RECORD=--record` renews `runs/signoff.csv`. At `72fbbc1` the build folder started empty, A0 took about 45 minutes to GDS on 8 threads, A1 about 5 and Revision B about 20, and the recorded `make signoff` on those stages then took 35 minutes. It ended with `signoff: failed: clock_report check_spares clock_report check_spares`, the two open own checks of A0 and A1; every sign-off passed. The sign-off command does not take `--release` and `--record` in one run, so a release run follows a recorded one.
 
 A1: `make a1` applies the patches of `eco/a1/` to a copy (`make a1_source`), synthesizes it (`make a1_synth`), runs the metal-only ECO on A0's final database (`BASE_A0=` another results folder) and writes GDS; `make a1_changes` compares A0's and A1's synthesis by register; `make a1_bench` runs the bench runs of A1's fixes (`dwell_floor`, `reset_ports`, `reset_status`) on A0's RTL, where each must fail, and on A1's; `make spares_near SPARES_AT="x y"` lists free spares near a point. Revision B: `make revb` runs the ECO on A1's final database (`BASE=` another results folder), `make revb_signoff` signs it off, and `make clock_compare REVB_ODB=` compares a stepping's clock tree with A0's. `make views` writes the hand-off views of a stepping (`VIEW_RESULTS=`, `VIEW_SDC=`, `VIEW_OUT=`) and checks them, the clock arrival at the port registers on each corner's SPEF against sign-off's parasitics among the checks, and `make xcheck_netlist NETLIST=` runs the four-state check on a final netlist. Each ECO stage has a stamp of its inputs, so that it is redone only when they change.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` (with the repair after routing), `make eco` (the last repair on the routed database), `make final`, `make report`, `make picture` (the routing layers of the final GDS), `make power_sources` (the feed points of the sign-off configuration), `make clock_map` (the clock latency map and its picture), `make power_workloads` (power on the sustained and the held workloads, about 15 minutes), `make mutant_proofs` (the survivors' equivalence proofs, about 10 minutes), `make check_spares` and `make cell_kinds` (a layout's spares against the plan, and its cells by kind), `make rc_fit` (the per-layer wire values of `flow/estimates.tcl`, fitted to the extraction of the routed database), and each own check alone with its `test_` target. A stage is redone only when the content of its inputs changes. Results are under `build/`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` (with the repair after routing), `make eco` (the last repair on the routed database), `make final`, `make report`, `make picture` (the routing layers of the final GDS), `make power_sources` (the feed points of the sign-off configuration), `make clock_map` (the clock latency map and its picture), `make power_workloads` (power on the sustained and the held workloads, about 15 minutes), `make mutant_proofs` (the survivors' equivalence proofs, about 10 minutes), `make test_bench` (each fault of `tests/cases/bench_*.patch` on a copy of the RTL, where the run that it names must fail), `make check_spares` and `make cell_kinds` (a layout's spares against the plan, and its cells by kind), `make rc_fit` (the per-layer wire values of `flow/estimates.tcl`, fitted to the extraction of the routed database), and each own check alone with its `test_` target. A stage is redone only when the content of its inputs changes. Results are under `build/`.
 
 ## Layout of the repository
 
@@ -126,4 +127,4 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make g
 | `scripts/` | own checks, views, clock-tree comparison, spare and cell counts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | runs table, run records, layout pictures |
-| `tests/cases/` | inputs that the own checks must reject |
+| `tests/cases/` | inputs that the own checks must reject, and faults that the bench must catch |
