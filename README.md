@@ -26,8 +26,9 @@ Figures of A0 come from the twentieth run (`runs/spares_a1.rst`), whose layout i
 |---|---|---|---|
 | input bytes per 1,000 cycles | at least 995 | 999 | sign-off bench, twentieth run, `cdf2de9` |
 | flush latency, last beat to last word | at most 26 cycles | 22 | sign-off bench, twentieth run, `cdf2de9` |
-| RTL lines and branches covered | 90% | 99.6% of lines, 98.5% of branches | sign-off coverage, twentieth run, `cdf2de9` |
-| mutants caught | all and control bars | 27 of 30 (90%, bar 85), control 18 of 20 (90%, bar 70); the five survivors are proven invisible at the ports (`make mutant_proofs`) | sign-off mutants, twentieth run, `cdf2de9`; `runs/mutants.rst` |
+| RTL lines and branches covered | 90% | 99.6% of lines, 98.5% of branches | sign-off coverage, twentieth run, `cdf2de9`; the same in CI at `f1c6869` |
+| mutants caught | all and control bars | 27 of 30 (90%, bar 85), control 18 of 20 (90%, bar 70); the five survivors are proven invisible at the ports (`make mutant_proofs`) | sign-off mutants, twentieth run, `cdf2de9`; the same in CI at `f1c6869`; `runs/mutants.rst` |
+| one-line faults that passed the bench at `969696d` | each caught | 2 of 2: a scheme-1 tie at an early check fails `schemes`, an early trailer fails `registers` (and by hand `resets` and `credits`) | `make test_bench` in CI at `f1c6869`; `runs/mutants.rst` |
 | state machines return to idle, RTL and netlist | every machine | 4 of 4 at both levels | `make fsm`, twentieth run, `cdf2de9` |
 | control outputs known after reset | no X | 0 unknown on the RTL and on the final netlist | `make xcheck`, `make xcheck_netlist`, twentieth run, `cdf2de9` |
 | scan shift through every chain, final netlist | 8 chains | 8 pass (3,569 flops, 35 of them spares) | `make scan_shift`, twentieth run, `cdf2de9` |
@@ -56,7 +57,7 @@ A1 and Revision B, from the build of `72fbbc1` (sign-off, `runs/signoff.csv`, an
 | change against its base | A1 metal only; Revision B at most 1,500 cells | no cell added, removed, moved or resized (sign-off `frozen`), 71 nets rerouted, 24 spares used and six `RESET_B` pins moved to tie-high outputs | 189 cells by the script's count (101 added, 61 of them antenna diodes, 9 resized, 79 moved), 131 by sign-off's | sign-off frozen; `revb_cells.txt` and sign-off (Revision B), `72fbbc1` |
 | logic against its RTL | equivalent | `equiv` passes against A1's RTL | `equiv` passes against A1's RTL | sign-off equiv, `72fbbc1` |
 | A1's fixes | each run fails on A0's RTL and passes on A1's | `make a1_bench`: `dwell_floor` (A0: 60 ns between step changes against 113 ns), `reset_ports` (A0: `fmt_tvalid` falls 0.000 ns after the pin in `test_mode`) and `reset_status` (A0: `servo_status[1]` 0 through a core reset; A1: 1 after 82.8 ns against a bound of 113.3) | as A1 | `make a1_bench`, `72fbbc1` |
-| coverage and mutants on A1's RTL | 90%, and the mutant bars | lines 99.55%, branches 99.36%; mutants 27 of 30 and control 18 of 20, the five survivors of A0, each proven invisible (`make mutant_proofs`) | as A1 | sign-off coverage and mutants (A1), `72fbbc1` |
+| coverage and mutants on A1's RTL | 90%, and the mutant bars | lines 99.55%, branches 99.36%; mutants 27 of 30 and control 18 of 20, the five survivors of A0, each proven invisible (`make mutant_proofs`) | as A1 | sign-off coverage and mutants (A1), `72fbbc1`; the same with the bench of `f1c6869` |
 | setup, every mode and corner | not negative | +0.181 ns (slow); +2.10 ns through the dwell floor's patch | +0.131 ns (slow) | sign-off slack; patch from `a1_changes.txt`, `72fbbc1` |
 | hold, every mode and corner | not negative | +0.041 ns (fast) | +0.050 ns (fast) | sign-off slack, `72fbbc1` |
 | clock tree | A0's | identical (`make clock_compare`, sign-off `frozen` `clock_tree`); clock report insertion 1.981 ns, skew 0.596 ns slow, 0.420 typical and 0.312 fast, port registers 1.813 ns, SRAM leads of banks 2 and 3 down to -0.038 ns fast (pending) | identical (`make clock_compare`); clock report skew 0.673 ns slow (missed, pending), insertion 2.103 ns, port registers 1.915 ns, SRAM leads of banks 0 and 1 down to -0.022 ns fast (pending) | `make clock_compare`, `make clock_report`, `72fbbc1` |
@@ -104,7 +105,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs, the four-state check and the bench's fault cases (`make test_bench`). It took 15 minutes on an idle 15-core machine and 22 to 34 minutes shared with other runs.
+It runs `signoff run signoff/kediri_dce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the own checks with their damage tests: the floorplan check, the scan shift simulation, the state-machine proofs, the four-state check and the bench's fault cases (`make test_bench`). At `f1c6869`, on a clean clone with an empty HOME, it took 25 minutes on a 15-core machine with no other run (`make test_bench` alone takes about 6); before them it took 13 to 15 minutes idle and up to 34 shared with other runs.
 
 `make signoff` builds A0 to GDS and starts its sign-off and own checks (`check_layout`, `clock_report`, `scan_shift`, `fsm`, `xcheck`, `xcheck_netlist`, `views`, `check_spares`, `cell_kinds`, each with its damage tests), then builds A1 and Revision B on it, each once, starting each stepping's sign-off as its GDS exists, runs A1's and Revision B's own checks (`a1_changes`, `clock_report`, `clock_compare`, `check_spares`, `scan_shift`, `xcheck_netlist`, `views`, `a1_bench`) and lists every check that failed at the end. `make signoff RECORD=--record` renews `runs/signoff.csv`. At `72fbbc1` the build folder started empty, A0 took about 45 minutes to GDS on 8 threads, A1 about 5 and Revision B about 20, and the recorded `make signoff` on those stages then took 35 minutes. It ended with `signoff: failed: clock_report check_spares clock_report check_spares`, the two open own checks of A0 and A1; every sign-off passed. The sign-off command does not take `--release` and `--record` in one run, so a release run follows a recorded one.
 
