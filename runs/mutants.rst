@@ -161,7 +161,7 @@ Two one-line faults, applied by hand to a copy of the RTL, passed all ten bench 
      - What it changes, and the test added
      - Hand-applied runs
    * - ``kd_encoder``: ``early_negative`` compares the saving with ``9'sd1`` instead of ``9'sd0`` (``bench_encoder_tie``)
-     - At a check reached by a copy that completes before the item in hand (an early check), the encoder leaves scheme 1 when the saving is exactly zero. The specification's rule (Scheme switch) switches only when ``lz_bits > raw_bits``, so a tie keeps scheme 1. No record of the bench met a tie at an early check. The ``schemes`` run now sends one record of ten escaped literals, each followed by a plain one, eight more plain literals and a 4-byte copy at distance 4 that completes with the window's 32nd byte: the literals cost 18 bits more than raw bytes and the copy saves 18. Every byte value other than the copied four appears once, so the parse is fixed, and the model and the RTL must keep scheme 1.
+     - At a check reached by a copy that completes before the item in hand (an early check), the encoder leaves scheme 1 when the saving is exactly zero. The specification's rule (Scheme switch) switches only when ``lz_bits > raw_bits``, so a tie keeps scheme 1. Since the fault passed all ten runs, no record met such a tie. The ``schemes`` run now sends one record of ten escaped literals, each followed by a plain one, eight more plain literals and a 4-byte copy at distance 4 that completes with the window's 32nd byte: the 18 plain literals cost 18 bits more than raw bytes, the escaped ones as much, and the copy saves 18. No pair of adjacent bytes repeats except in the copy and its source, so no other copy can start, and the model and the RTL must keep scheme 1.
      - ``schemes`` fails at cycle 19,039 on data word 2129 (``013e8c0c2c5ff100`` keep ``fe``, expected ``010c061317c40000`` keep ``fc``); the other nine runs pass
    * - ``kd_staging``: ``if (data_done)`` becomes ``if (!(data_done))`` in the draining state of a segment machine (``bench_trailer_early``)
      - The machine moves to its trailer state in the cycle after the segment closes, unless the last data word is taken in that cycle, so the record index reads the trailer while data words are still unsent. The egress still sends them first, so every word keeps its content and order, which is all the bench compared. The first index word then leaves as soon as the last data word has gone, 1 to 4 cycles after it at the ports instead of at least 5. Every run now checks that the first index word of a trailer comes after its segment's last data word and no sooner than 5 cycles after it (specification, "Staging, record index and egress": 6 cycles after the egress takes that word, 5 at the ports). This is a lower bound only, since a data word of the other segment, a status word or a missing credit may delay the trailer further. A trailer whose segment's last data word left before a link loss is not timed, since the bench forgets at a link loss what left before.

@@ -1924,10 +1924,10 @@ module kd_tb;
     end
 
     // A first check window that ends on a copy with a saving of exactly zero,
-    // which keeps scheme 1: ten escaped and eight plain literals, eight more
-    // plain literals, then a 4-byte copy at distance 4 that completes at the
-    // 32nd byte. The literals cost 18 bits more than raw bytes and the copy
-    // saves 18 (specification, Scheme switching).
+    // which keeps scheme 1: ten escaped literals each followed by a plain one,
+    // eight more plain ones, then a 4-byte copy at distance 4 that completes at
+    // the 32nd byte. The 18 plain literals cost 18 bits more than raw bytes, the
+    // escaped ones as much, and the copy saves 18 (specification, Scheme switch).
     for (int i = 0; i < 10; i++) begin
       build.push_back(8'hFF);
       build.push_back(8'h40 + 8'(i));
