@@ -151,7 +151,7 @@ The tool's label "in the logic of X" can name one of several signals that a muta
 Two faults outside the draw
 ---------------------------
 
-Two one-line faults, applied by hand to a copy of the RTL, passed all ten bench runs of ``969696d``, and each changes what leaves the ports. Neither is among the mutants that the check draws, whose sets and verdicts the bench additions below leave as they were (27 of 30 and 18 of 20, the same five survivors). The bench now has a test for each. ``make test_bench`` (``scripts/fault_bench.py``, in CI) applies each fault to a copy of the RTL as a patch of ``tests/cases/bench_*.patch``, builds the bench from the copy and requires the run that the case names to fail with the error that it names. That the unmutated RTL passes the same runs is the sign-off bench check.
+Two one-line faults, applied by hand to a copy of the RTL, passed all ten bench runs of ``969696d``, and each changes what leaves the ports. Neither is among the mutants that the check draws, whose sets and verdicts the bench additions below leave as they were (27 of 30 and 18 of 20, the same five survivors). The bench now has a test for each. ``make test_bench`` (``scripts/fault_bench.py``, in CI) applies each fault to a copy of the RTL as a patch of ``tests/cases/bench_*.patch``, builds the bench from the copy and requires the run that the case names to fail with the error that it names. That the unmutated RTL passes the same runs is the sign-off bench check. Given a case that changes only a comment at the same line, run by hand and not kept as a case, the script reports ``FAIL  bench_comment_only: the registers run missed the fault`` and exits with 1.
 
 .. list-table::
    :header-rows: 1
